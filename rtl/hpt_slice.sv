@@ -234,7 +234,6 @@ module hpt_slice
   logic                           cpl_unsearched;
   logic                           pipe_cpl_busy;
   logic                           cpl_write;
-  logic                           pipe_busy;
 
   slice_pipe u_pipe (
     .clk              (core_clk),
@@ -297,7 +296,6 @@ module hpt_slice
     .cpl_unsearched   (cpl_unsearched),
     .cpl_busy         (pipe_cpl_busy),
     .cpl_write        (cpl_write),
-    .busy             (pipe_busy),
     .evt_hit          (cpl_hit),
     .evt_miss         (cpl_miss),
     .evt_parity       (parity_error)
@@ -356,7 +354,9 @@ module hpt_slice
   logic                           pending_any;
 
   assign cpl_busy = pipe_cpl_busy | (cpl_held != 2'd0) | cpl_waiting;
-  assign idle = ~cpl_busy & ~pipe_busy & wbq_empty;
+  // Interface, slice ports: no completion in the pipeline, the write-back
+  // queue empty and no scrub frame in flight; lookups do not count.
+  assign idle = ~cpl_busy & ~scrub_busy & wbq_empty;
 
   slice_scrub u_scrub (
     .clk         (core_clk),

@@ -80,7 +80,6 @@ module slice_pipe
   output logic                           cpl_unsearched,  // a completion is in the read slot
   output logic                           cpl_busy,
   output logic                           cpl_write,
-  output logic                           busy,
   output logic                           evt_hit,
   output logic                           evt_miss,
   output logic                           evt_parity
@@ -596,7 +595,6 @@ module slice_pipe
                     | (write_valid & write_scrub);
   assign wlk_in_flight = (read_valid & read_wlk) | ((compare_valid | update_valid) & compare_wlk);
   assign cpl_write = write_valid & write_cpl;
-  assign busy = read_valid | compare_valid | update_valid | write_valid;
   assign evt_hit = update_valid & compare_cpl & hit_any;
   assign evt_miss = update_valid & compare_cpl & ~hit_any;
   assign evt_parity = update_valid & update_parity;
