@@ -57,6 +57,70 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "core reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+reason = "ring reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tck_reset_sync.stage"]
+reason = "TAP reset into the TCK-domain reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.ctrl_run", "u_tap.ir", "u_tap.ir_shift", "u_tap.run_blocked", "u_tap.tap_state"]
+reason = "the TAP state, instruction register and MBIST run bit reset asynchronously on trst_n so that it acts without TCK; the tester releases trst_n with TCK stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hp_power_good"]
+to = ["u_supply_seq.u_power_good_sync.stage"]
+reason = "power-good of the switched rail, two-flop synchronizer into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.accepted_q", "u_mbist.done_q", "u_ring_*.core_ack", "u_ring_*.core_ready", "u_ring_*.ring_req", "u_ring_top.core_ack", "u_ring_top.core_ready", "u_ring_top.ring_req"]
+reason = "four-phase handshake requests and acknowledges of the ring nodes, and the MBIST status into TCK"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.ctrl_run", "u_tap.run_blocked"]
+to = ["u_bist_run_sync.stage"]
+reason = "the MBIST run request is the AND of two TCK flops clocked on opposite edges, so it changes at most once in half a TCK period and cannot glitch; the bench starts and stops MBIST through the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q"]
+to = ["u_tap.dr_shift"]
+reason = "fail bits are stable while done is high, and the TAP captures them only with the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_*.core_rsp_data", "u_ring_*.core_rsp_error", "u_ring_top.core_rsp_data", "u_ring_top.core_rsp_error"]
+reason = "register response, held while the acknowledge is high and taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_*.request_header", "u_ring_*.request_write", "u_ring_*.request_data", "u_ring_top.request_header", "u_ring_top.request_write", "u_ring_top.request_data"]
+reason = "register request, held while the request is high and taken on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+reason = "scan inputs change only in scan shift, which is timed in its own mode"
+
 # PORTS
 [[timing.port]]
 name = ["*"]
