@@ -148,10 +148,21 @@ if {$mode ne "scan_shift"} {
 }
 
 # ISOLATION
-# iso_en changes only while the slices are idle or in reset and both channel enables are low: it rises
-# after the enables have been low for the stop latency, and the enables rise two cycles after it falls.
-# Its paths through the clamps to the ports and the spine registers therefore get two cycles.
-set clamp_enables [get_pins u_clamp_*/B]
+# iso_en falls at the edge at which cfg_enable and both channel enables rise, and rises as the sequencer
+# leaves draining, three cycles before hp_switch_en falls. Around either edge every ready, valid, event,
+# forward valid and status output of a slice already shows its clamp value: after the slice reset nothing
+# has been presented, and after a drain the slice is idle with an empty forward queue. Channel and forward
+# data are read only with their valid. The clamped values therefore hold through the cycle after iso_en
+# changes, and the paths through the clamp enables get two cycles. The bench asserts the clamp values at
+# both edges. sts_drained is still high when iso_en rises, so its clamp (spine bit 47) keeps one cycle.
+# After a power-good loss the sequencer isolates at once, and the slice outputs are invalid anyway.
+set drained_bit 47
+set clamp_enables [get_pins {u_clamp_channel_*/B u_clamp_status_*/B}]
+for {set bit 0} {$bit < 61} {incr bit} {
+  if {$bit != $drained_bit} {
+    set clamp_enables [concat $clamp_enables [get_pins "u_clamp_spine_*.g_bit\\\[$bit\\\].*/B"]]
+  }
+}
 set_multicycle_path -setup 2 -through $clamp_enables      ;# iso_en settles two cycles before any read
 set_multicycle_path -hold 1 -through $clamp_enables       ;# hold stays at the launching edge
 
