@@ -58,6 +58,29 @@ proc load_stage {name} {
   run_hook setup
 }
 
+# buffer_ports passes by some inputs, and setup repair may take a port buffer out again, so every data
+# input still wired to more than one pin, or to a pin that is not a buffer, gets a buffer of its own
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] == 1 && [string match BUF* [$master getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -buffer_name input_extra \
+      -net_name input_extra
+    puts "input buffer on [get_name $port]"
+  }
+}
+
 proc save_stage {name {with_def 0}} {
   write_db [file join $::build $name.odb]
   if {$with_def} {

@@ -122,6 +122,7 @@ report_cts -out_file [file join $reports 4_cts_tree.rpt]
 
 # REPAIR
 repair_timing -setup -hold -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 

@@ -7,6 +7,7 @@ optimize_mirroring
 # Setup repair on the legal placement, then legalize what it moved
 estimate_parasitics -placement
 repair_timing -setup
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 

@@ -61,6 +61,7 @@ report_stage 5_1_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports 5_1_congestion_repair.rpt]
 check_placement -verbose
