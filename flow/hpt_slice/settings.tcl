@@ -51,7 +51,9 @@ set tap_distance 25.0
 # POWER GRID
 # M1 and M2 rails under M5 and M6 straps; the M6 straps are the partition's supply pins
 set rail_width 0.018
-set m5_strap {width 0.120 spacing 0.072 pitch 2.700 offset 0.300}
+# The M5 offset keeps every strap clear of the ends of the SRAMs' supply bars. A strap over a bar's end
+# gets a clipped via that stands 39 nm from the pin beside it, where M4 needs 40.
+set m5_strap {width 0.120 spacing 0.072 pitch 2.700 offset 0.400}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 set supply_pin_layer M6
 
