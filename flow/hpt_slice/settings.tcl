@@ -62,7 +62,7 @@ set supply_pin_layer M6
 set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set scan_plan {core_clk {0 1}}
 set scan_row_height 2.16
-set sync_first_stage {\.stage\[0\]}
+set sync_first_stage {\.stage\\?\[0\\?\]}
 
 # PLACEMENT
 set signal_layers M2-M6

@@ -75,7 +75,7 @@ set slice_strap_clearance 0.5         ;# top straps on M5 to M7 keep this far fr
 set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set scan_plan {core_clk {16 17 18 19} ring_clk {20} tck {21}}
 set scan_row_height 2.16
-set sync_first_stage {\.stage\[0\]}
+set sync_first_stage {\.stage\\?\[0\\?\]}
 
 # PLACEMENT
 set signal_layers M2-M7
