@@ -156,11 +156,10 @@ if {$mode ne "scan_shift"} {
 # changes, and the paths through the clamp enables get two cycles. The bench asserts the clamp values at
 # both edges. sts_drained is still high when iso_en rises, so its clamp (spine bit 47) keeps one cycle.
 # After a power-good loss the sequencer isolates at once, and the slice outputs are invalid anyway.
-set drained_bit 47
-set clamp_enables [get_pins {u_clamp_channel_*/B u_clamp_status_*/B}]
-for {set bit 0} {$bit < 61} {incr bit} {
-  if {$bit != $drained_bit} {
-    set clamp_enables [concat $clamp_enables [get_pins "u_clamp_spine_*.g_bit\\\[$bit\\\].*/B"]]
+set clamp_enables {}
+foreach pin [get_pins {u_clamp_channel_*/B u_clamp_status_*/B u_clamp_spine_*/B}] {
+  if {![string match {u_clamp_spine_*g_bit*47*} [get_full_name $pin]]} {
+    lappend clamp_enables $pin
   }
 }
 set_multicycle_path -setup 2 -through $clamp_enables      ;# iso_en settles two cycles before any read
