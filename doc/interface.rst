@@ -600,9 +600,15 @@ models).
        no lookup as a lookup miss (the slices are then drained or off, and
        memory holds the newest field). While ``ch_cpl_enable`` is low, the
        completions that it does not present go uncounted.
+   * - C8
+     - presents completions and lookups together at no more than the
+       subchannel's line rate of one line per 2.036 cycles, so that at least
+       one frame in 56 is left to the walker. Above that rate nothing is lost,
+       but the scrub pass and the drain wait for free frames, and a power-down
+       stays in draining until the rate falls.
 
 The protocol models lose a field or hang when C1, C2, C4 or C5 is dropped, so
-each of them is needed.
+each of them is needed. C8 bounds only the time of a scrub pass and a drain.
 
 
 Where requests meet

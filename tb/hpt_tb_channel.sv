@@ -252,8 +252,9 @@ module hpt_tb_channel
     cpl_low_cycles = (cpl_enable === 1'b1) ? 0 : ((cpl_low_cycles < 100000) ? cpl_low_cycles + 1 : cpl_low_cycles);
     wlk_low_cycles = (wlk_enable === 1'b1) ? 0 : ((wlk_low_cycles < 100000) ? wlk_low_cycles + 1 : wlk_low_cycles);
     if (cpl_enable === 1'b1 && cpl_enable_last !== 1'b1) begin
-      // Every rise of the enables follows a slice reset, which empties the buffer.
+      // Every rise of the enables follows a slice reset, which empties the buffers.
       buffer_clear(CHANNEL);
+      sample_clear(CHANNEL);
     end
     cpl_enable_last = cpl_enable;
 
@@ -291,6 +292,9 @@ module hpt_tb_channel
           channel_count[CHANNEL].cpl_surely_miss++;
         end
         reference_complete(CHANNEL, cpl_addr, cycle);
+        if (sample_model_on) begin
+          sample_merge(CHANNEL, line_page(cpl_addr));
+        end
         recent[recent_count % RECENT] = cpl_addr;
         recent_count++;
       end

@@ -503,6 +503,71 @@ package hpt_tb_pkg;
     return 0;
   endfunction
 
+  // HEAP CANDIDATES
+  // Page and count of every candidate the slices must forward, for the ranking checks.
+  int candidate_count [longint];            // by page
+
+  // SAMPLING BUFFER REFERENCE
+  // Entries of each slice's sampling buffer, merged in acceptance order. Used only by runs that keep
+  // completions away from epoch ticks, where the order of merges against the halving is free.
+  typedef struct packed {
+    logic [PAGE_W-1:0]  page;
+    logic [COUNT_W-1:0] count;
+    logic               valid;
+  } sample_entry_t;
+
+  bit            sample_model_on;
+  sample_entry_t sample_reference [SLICES][SAMPLE_ENTRIES];
+  int unsigned   sample_forwards [SLICES];
+
+  function automatic void sample_clear(int channel);
+    for (int entry = 0; entry < SAMPLE_ENTRIES; entry++) begin
+      sample_reference[channel][entry] = '0;
+    end
+  endfunction
+
+  // Invalid entry first, else the least count, ties to the lowest index. No entry is pending between ticks.
+  function automatic void sample_merge(int channel, logic [PAGE_W-1:0] page);
+    int victim;
+    victim = -1;
+    for (int entry = 0; entry < SAMPLE_ENTRIES; entry++) begin
+      if (sample_reference[channel][entry].valid && sample_reference[channel][entry].page == page) begin
+        if (sample_reference[channel][entry].count != COUNT_W'(COUNT_MAX)) begin
+          sample_reference[channel][entry].count++;
+        end
+        return;
+      end
+    end
+    for (int entry = 0; entry < SAMPLE_ENTRIES && victim < 0; entry++) begin
+      if (!sample_reference[channel][entry].valid) begin
+        victim = entry;
+      end
+    end
+    if (victim < 0) begin
+      victim = 0;
+      for (int entry = 1; entry < SAMPLE_ENTRIES; entry++) begin
+        if (sample_reference[channel][entry].count < sample_reference[channel][victim].count) begin
+          victim = entry;
+        end
+      end
+    end
+    sample_reference[channel][victim] = {page, COUNT_W'(1), 1'b1};
+  endfunction
+
+  // Hot entries are forwarded with their halved count once the tick has passed.
+  function automatic void sample_tick(int channel, logic [COUNT_W-1:0] threshold);
+    for (int entry = 0; entry < SAMPLE_ENTRIES; entry++) begin
+      if (sample_reference[channel][entry].valid) begin
+        if (sample_reference[channel][entry].count >= threshold) begin
+          candidate_count[longint'(sample_reference[channel][entry].page)] =
+            int'(sample_reference[channel][entry].count >> 1);
+          sample_forwards[channel]++;
+        end
+        sample_reference[channel][entry].count = sample_reference[channel][entry].count >> 1;
+      end
+    end
+  endfunction
+
   // CHANNEL CONTROLLER SETTINGS AND COUNTS
   typedef struct {
     int cpl_percent;          // chance of a new completion in a free cycle
@@ -596,10 +661,6 @@ package hpt_tb_pkg;
   bit power_never_rises;
   bit power_force_low;
 
-  // HEAP CANDIDATES
-  // Page and count of every candidate the slices must forward, for the ranking checks.
-  int candidate_count [longint];            // by page
-
   function automatic void reset_state(int unsigned seed);
     fail_count = 0;
     fail_printed = 0;
@@ -619,6 +680,7 @@ package hpt_tb_pkg;
     memory.delete();
     field_reference.delete();
     candidate_count.delete();
+    sample_model_on = 1'b0;
     rng_seed(seed);
     for (int channel = 0; channel < SLICES; channel++) begin
       channel_defaults(channel);
@@ -627,6 +689,8 @@ package hpt_tb_pkg;
       channel_count[channel].cpl_presented = 1'b0;
       channel_count[channel].wlk_presented = 1'b0;
       buffer_clear(channel);
+      sample_clear(channel);
+      sample_forwards[channel] = 0;
     end
   endfunction
 

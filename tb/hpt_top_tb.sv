@@ -81,6 +81,7 @@ module hpt_top_tb;
   logic        enable_last;
   logic        lookup_enable_last;
   longint unsigned lookup_enable_fall_cycle;
+  longint unsigned completion_enable_fall_cycle;
   bit          off_reported;
   bit          unknown_reported;
   bit          ready_reported;
@@ -321,6 +322,73 @@ module hpt_top_tb;
     end
   end
 
+  // ISOLATION AT THE CHANNEL PORTS
+  // The constraints give the clamp enables two cycles, which is safe only while the channel outputs already
+  // stand at their clamp values in the cycle in which iso_en changes. The bench sees iso_en through the
+  // switch and power-good: the switch is open only while the slices are isolated, iso_en falls 21 cycles
+  // or more after power-good rises, and it rises at most 4 cycles after power-good is lost.
+  localparam int ISO_RELEASE_EARLIEST = 19;
+  localparam int ISO_LOSS_LATEST = 4;
+
+  int                iso_power_up_run;     // cycles in a row with power-good high, up to the last cycle
+  int                iso_power_down_run;
+  bit                iso_from_draining;    // lookup enable fell in service, switch not yet opened
+  logic              iso_lookup_enable_last;
+  logic              iso_isolated;
+  logic              iso_clamped;
+  logic [SLICES-1:0] iso_handshake;        // ready and valid outputs of each channel
+
+  initial begin
+    iso_power_up_run = 0;
+    iso_power_down_run = 0;
+    iso_from_draining = 1'b0;
+    iso_lookup_enable_last = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (hp_power_good === 1'b1) begin
+      iso_power_up_run <= (iso_power_up_run < 1000) ? iso_power_up_run + 1 : iso_power_up_run;
+      iso_power_down_run <= 0;
+    end else begin
+      iso_power_up_run <= 0;
+      iso_power_down_run <= (iso_power_down_run < 1000) ? iso_power_down_run + 1 : iso_power_down_run;
+    end
+    if (core_rst_n !== 1'b1 || hp_power_good !== 1'b1 || power_lost_flag || hp_switch_en !== 1'b1) begin
+      iso_from_draining <= 1'b0;
+    end else if (ch_wlk_enable[0] !== 1'b1 && iso_lookup_enable_last === 1'b1 && ch_cpl_enable[0] !== 1'b1) begin
+      iso_from_draining <= 1'b1;
+    end
+    iso_lookup_enable_last <= ch_wlk_enable[0];
+  end
+
+  assign iso_isolated = hp_switch_en === 1'b0
+                     || (hp_power_good !== 1'b1 && iso_power_down_run >= ISO_LOSS_LATEST)
+                     || (hp_power_good === 1'b1 && iso_power_up_run < ISO_RELEASE_EARLIEST);
+  assign iso_clamped = {ch_cpl_ready, ch_wlk_req_ready, ch_mwr_valid, ch_wlk_rsp_valid, ch_wlk_rsp_hit, ch_cpl_enable,
+                        ch_wlk_enable} === '0
+                    && ch_mwr_addr === '0 && ch_mwr_field === '0 && ch_wlk_rsp_field === '0;
+  assign iso_handshake = ch_cpl_ready | ch_wlk_req_ready | ch_mwr_valid | ch_wlk_rsp_valid;
+
+  a_iso_release: assert property (@(posedge core_clk) disable iff (!checks_on)
+      iso_isolated |-> iso_clamped)
+    else fail_repeated("a_iso_release", $sformatf(
+      "a_iso_release: slices isolated but a channel output is off its clamp value (cpl_ready %b, wlk_req_ready %b, mwr_valid %b, wlk_rsp_valid %b, wlk_rsp_hit %b, cpl_enable %b, wlk_enable %b)",
+      ch_cpl_ready, ch_wlk_req_ready, ch_mwr_valid, ch_wlk_rsp_valid, ch_wlk_rsp_hit, ch_cpl_enable, ch_wlk_enable));
+
+  for (genvar channel = 0; channel < SLICES; channel++) begin : g_iso
+    a_iso_edge: assert property (@(posedge core_clk) disable iff (!checks_on)
+        ch_cpl_enable[channel] && !$past(ch_cpl_enable[channel]) |-> !iso_handshake[channel])
+      else fail($sformatf(
+        "a_iso_edge: channel %0d ready or valid high in the cycle its enables rose (cpl_ready %b, wlk_req_ready %b, mwr_valid %b, wlk_rsp_valid %b)",
+        channel, ch_cpl_ready[channel], ch_wlk_req_ready[channel], ch_mwr_valid[channel], ch_wlk_rsp_valid[channel]));
+
+    // The switch opens 3 cycles after iso_en rises, so the first powering-down cycle is 3 before it
+    a_iso_fall: assert property (@(posedge core_clk) disable iff (!checks_on)
+        !hp_switch_en && $past(hp_switch_en) && iso_from_draining |-> $past(iso_handshake[channel], 3) == 1'b0)
+      else fail($sformatf(
+        "a_iso_fall: channel %0d ready or valid high in the first cycle after draining ended", channel));
+  end
+
   // SEQUENCER ORDER SEEN AT THE PORTS
   always @(posedge core_clk) begin
     int checked;
@@ -384,6 +452,9 @@ module hpt_top_tb;
     end
     if (ch_wlk_enable[0] !== 1'b1 && lookup_enable_last === 1'b1) begin
       lookup_enable_fall_cycle = cycle;
+    end
+    if (ch_cpl_enable[0] !== 1'b1 && enable_last === 1'b1) begin
+      completion_enable_fall_cycle = cycle;
     end
     lookup_enable_last = ch_wlk_enable[0];
     switch_last = hp_switch_en;
@@ -682,6 +753,7 @@ module hpt_top_tb;
     enable_last = 1'b0;
     lookup_enable_last = 1'b0;
     lookup_enable_fall_cycle = 0;
+    completion_enable_fall_cycle = 0;
     off_reported = 1'b0;
     unknown_reported = 1'b0;
     ready_reported = 1'b0;
@@ -747,9 +819,10 @@ module hpt_top_tb;
     int checked;
 
     // The last 16 sets get four lines each in epoch 0 and nothing after, so that the scrub after the second
-    // tick has old dirty entries to write back
+    // tick has old dirty entries to write back. The 16 sets before them get two lines each in epoch 1,
+    // which that scrub must leave dirty.
     for (int channel = 0; channel < SLICES; channel++) begin
-      channel_setting[channel].sets = SETS - 16;
+      channel_setting[channel].sets = SETS - 32;
       channel_setting[channel].tags = 16;
       channel_setting[channel].hot_percent = 50;
       channel_setting[channel].hot_lines = 512;
@@ -810,6 +883,13 @@ module hpt_top_tb;
       end
       if (round == 0) begin
         set_all(50, 0, 100);
+        for (int channel = 0; channel < SLICES; channel++) begin
+          for (int way = 0; way < 2; way++) begin
+            for (int set = SETS - 32; set < SETS - 16; set++) begin
+              cpl_script[channel].push_back(make_line(32'h0c00_0000 | (32'(channel) << 24) | 32'(way), 8'(set)));
+            end
+          end
+        end
       end
     end
     $display("FIGURE cpl_per_kcycle %0d", (throughput[0] < throughput[1]) ? throughput[0] : throughput[1]);
@@ -824,6 +904,20 @@ module hpt_top_tb;
     $display("scrub after the second tick: %0d lines last read in epoch 0 compared with memory", checked);
     if (checked < SLICES * WAYS * 16) begin
       fail($sformatf("only %0d lines last read in epoch 0 for the scrub check", checked));
+    end
+    for (int channel = 0; channel < SLICES; channel++) begin
+      for (int way = 0; way < 2; way++) begin
+        for (int set = SETS - 32; set < SETS - 16; set++) begin
+          line_reference_t entry;
+          entry = reference_get(channel, make_line(32'h0c00_0000 | (32'(channel) << 24) | 32'(way), 8'(set)));
+          if (entry.updates == 0 || entry.newest[15:12] != 4'd1) begin
+            fail($sformatf("channel %0d line of set %0d for the scrub age check not read in epoch 1", channel, set));
+          end else if (entry.written != 0) begin
+            fail($sformatf("channel %0d line of set %0d, dirty since epoch 1, written back by the scrub in epoch 2",
+                           channel, set));
+          end
+        end
+      end
     end
 
     power_down();
@@ -880,6 +974,26 @@ module hpt_top_tb;
       if (channel_count[channel].wlk_misses != 1) begin
         fail($sformatf("channel %0d: first lookup after the reset did not miss", channel));
       end
+    end
+
+    // Wide addresses: for each address bit a line is read, then looked up as read and with that bit flipped,
+    // which must miss. The drain at power-down writes these lines back.
+    begin
+      logic [LINE_W-1:0] wide [SLICES][LINE_W];
+      for (int channel = 0; channel < SLICES; channel++) begin
+        for (int bit_index = 0; bit_index < LINE_W; bit_index++) begin
+          wide[channel][bit_index] = {8'(rand32(channel)), rand32(channel)};
+          cpl_script[channel].push_back(wide[channel][bit_index]);
+        end
+      end
+      wait_cycles(2 * LINE_W + 40);
+      for (int channel = 0; channel < SLICES; channel++) begin
+        for (int bit_index = 0; bit_index < LINE_W; bit_index++) begin
+          wlk_script[channel].push_back(wide[channel][bit_index]);
+          wlk_script[channel].push_back(wide[channel][bit_index] ^ (LINE_W'(1) << bit_index));
+        end
+      end
+      wait_cycles(8 * LINE_W + 40);
     end
 
     // Bound and outcomes under completions: a working set that fits the buffer, lookups of recent lines, of
@@ -970,8 +1084,161 @@ module hpt_top_tb;
                channel_count[channel].wlk_latency_max[0], channel_count[channel].wlk_latency_max[1],
                channel_count[channel].wlk_latency_max[2]);
     end
-    power_down();
+    power_down_under_lookups();
     check_counters(1'b0);
+  endtask
+
+  // POWER-DOWN UNDER LOOKUPS
+  // Every controller presents a lookup in every cycle from before the disable until the lookup stop latency
+  // has run out. Lookups do not hold sts_idle low, so the drain starts once the completion stop latency and
+  // its quiet cycles have passed, and the sequence reaches off within the sum of the step times.
+  task automatic power_down_under_lookups();
+    // Step limits: 2 cycles of status lag and 2 of registers in the sequencer on each condition. A drain
+    // pass gets at least one frame in 56 from lookups at line rate.
+    localparam longint DRAIN_START_LIMIT = longint'(STOP_LATENCY) + 8 + 4;
+    localparam longint DRAIN_PASS_LIMIT = 2 * longint'(SETS) * 56;
+    localparam longint DRAINED_LIMIT = 8 + 4;
+    localparam longint ISOLATE_LIMIT = longint'(STOP_LATENCY) + 4 + 8 + longint'(LOOKUP_BOUND_BEHIND) + 4;
+    localparam longint DRAINING_LIMIT = DRAIN_START_LIMIT + DRAIN_PASS_LIMIT + DRAINED_LIMIT;
+    localparam longint SWITCH_LIMIT = DRAINING_LIMIT + ISOLATE_LIMIT + 3;
+    localparam int OVERLOAD_CYCLES = 4000;
+    localparam int LINE_RATE_PERCENT = 45;  // one lookup in 2.036 cycles is 49%
+    longint unsigned requested;
+    longint unsigned slowed;
+    longint unsigned disabled;
+    longint unsigned deadline;
+    longint accepted_before [SLICES];
+    longint draining_cycles;
+    logic [31:0] status;
+    bit stalled;
+
+    // Dirty lines for the drain, up to the last sets of the pass
+    for (int channel = 0; channel < SLICES; channel++) begin
+      for (int index = 0; index < 32; index++) begin
+        cpl_script[channel].push_back(make_line(32'h3800_0000 | (32'(channel) << 24) | 32'(index),
+                                                8'(8 * index + 7)));
+      end
+      channel_setting[channel].wlk_recent_percent = 70;
+      channel_setting[channel].wlk_untouched_percent = 15;
+      channel_setting[channel].stop_delay = STOP_LATENCY;
+      channel_setting[channel].late_stop = 1'b0;
+    end
+    wait_cycles(200);
+    set_all(0, 100, 100);
+    wait_cycles(40);
+
+    requested = cycle;
+    write_register(NODE_TOP, REG_CTRL, 32'h0);
+    while (completion_enable_fall_cycle <= requested && cycle - requested < 2000) begin
+      @(posedge core_clk);
+    end
+    if (completion_enable_fall_cycle <= requested) begin
+      fail("power-down under lookups: ch_cpl_enable did not fall after tiering was disabled");
+      return;
+    end
+    disabled = completion_enable_fall_cycle;
+    for (int channel = 0; channel < SLICES; channel++) begin
+      accepted_before[channel] = channel_count[channel].wlk_accepted;
+    end
+    read_register(NODE_TOP, REG_SEQ_STATUS, status);
+    if (status !== 32'h64) begin
+      fail($sformatf("power-down under lookups: SEQ_STATUS 0x%08h %0d cycles after ch_cpl_enable fell, expected draining (0x64)",
+                     status, cycle - disabled));
+    end
+
+    // Above line rate the walker gets no frame and the drain waits, which rule C8 excludes. Lookups are
+    // still served, and the drain ends once they come at line rate.
+    wait_cycles(OVERLOAD_CYCLES);
+    for (int channel = 0; channel < SLICES; channel++) begin
+      if ((channel_count[channel].wlk_accepted - accepted_before[channel]) * longint'(LOOKUP_BOUND_BEHIND + 1)
+          < longint'(OVERLOAD_CYCLES)) begin
+        fail($sformatf("power-down under lookups: channel %0d took too few lookups above line rate", channel));
+      end
+    end
+    set_all(0, LINE_RATE_PERCENT, 100);
+    slowed = cycle;
+
+    // Draining ends when the lookup enable falls; lookups are served all through it
+    deadline = slowed + 64'(DRAINING_LIMIT);
+    while (lookup_enable_fall_cycle <= disabled && cycle < deadline) begin
+      @(posedge core_clk);
+    end
+    stalled = (lookup_enable_fall_cycle <= disabled);
+    if (stalled) begin
+      read_register(4'd0, REG_STATUS, status);
+      fail($sformatf("power-down under lookups: still draining %0d cycles after lookups came down to line rate (slice 0 STATUS 0x%0h)",
+                     cycle - slowed, status));
+
+      // Stop the lookups so that the sequence can end and the later checks still run
+      set_all(0, 0, 100);
+      while (lookup_enable_fall_cycle <= disabled && cycle < deadline + 20000) begin
+        @(posedge core_clk);
+      end
+      if (lookup_enable_fall_cycle <= disabled) begin
+        fail("power-down under lookups: draining did not end after the lookups stopped");
+        return;
+      end
+    end
+    draining_cycles = longint'(lookup_enable_fall_cycle) - longint'(disabled);
+    $display("power-down under lookups: draining took %0d cycles", draining_cycles);
+    if (draining_cycles < 24 + 2 * SETS) begin
+      fail($sformatf("power-down under lookups: ch_wlk_enable fell %0d cycles after ch_cpl_enable, too soon for a drain pass",
+                     draining_cycles));
+    end
+    for (int channel = 0; channel < SLICES && !stalled; channel++) begin
+      longint taken;
+      taken = channel_count[channel].wlk_accepted - accepted_before[channel];
+      if (taken * longint'(LOOKUP_BOUND_BEHIND + 1) < draining_cycles) begin
+        fail($sformatf("power-down under lookups: channel %0d took only %0d lookups in %0d cycles of draining",
+                       channel, taken, draining_cycles));
+      end
+    end
+    for (int channel = 0; channel < SLICES; channel++) begin
+      accepted_before[channel] = channel_count[channel].wlk_accepted;
+    end
+
+    // Lookups presented within the stop latency are taken and answered before the switch opens
+    deadline = lookup_enable_fall_cycle + 64'(ISOLATE_LIMIT + 3);
+    while (switch_fall_cycle <= lookup_enable_fall_cycle && cycle < deadline + 1000) begin
+      @(posedge core_clk);
+    end
+    if (switch_fall_cycle <= lookup_enable_fall_cycle) begin
+      fail("power-down under lookups: hp_switch_en did not fall after ch_wlk_enable");
+      return;
+    end
+    $display("power-down under lookups: switch opened %0d cycles after ch_wlk_enable fell, %0d after ch_cpl_enable",
+             switch_fall_cycle - lookup_enable_fall_cycle, switch_fall_cycle - disabled);
+    if (switch_fall_cycle > deadline) begin
+      fail($sformatf("power-down under lookups: hp_switch_en fell %0d cycles after ch_wlk_enable, later than %0d",
+                     switch_fall_cycle - lookup_enable_fall_cycle, ISOLATE_LIMIT + 3));
+    end
+    if (!stalled && switch_fall_cycle > slowed + 64'(SWITCH_LIMIT)) begin
+      fail($sformatf("power-down under lookups: hp_switch_en fell %0d cycles after lookups came down to line rate, later than %0d",
+                     switch_fall_cycle - slowed, SWITCH_LIMIT));
+    end
+    for (int channel = 0; channel < SLICES && !stalled; channel++) begin
+      if (channel_count[channel].wlk_accepted == accepted_before[channel]) begin
+        fail($sformatf("power-down under lookups: channel %0d took no lookup within the stop latency", channel));
+      end
+    end
+
+    // Isolated: a lookup presented now is never taken
+    for (int channel = 0; channel < SLICES; channel++) begin
+      channel_setting[channel].wlk_percent = 0;
+      channel_setting[channel].offer_disabled = 1'b1;
+      wlk_script[channel].push_back(make_line(TAG_UNTOUCHED | 32'h00cd_0000 | 32'(channel), 8'h5a));
+      accepted_before[channel] = channel_count[channel].wlk_accepted;
+    end
+
+    // Off once power-good has read low for the minimum off time
+    wait_until(switch_fall_cycle + 64'(power_fall_cycles + 4 + MIN_OFF_CYCLES));
+    expect_register(NODE_TOP, REG_SEQ_STATUS, 32'h10, "power-down under lookups: status at the bound");
+    for (int channel = 0; channel < SLICES; channel++) begin
+      if (channel_count[channel].wlk_accepted != accepted_before[channel]) begin
+        fail($sformatf("power-down under lookups: channel %0d took a lookup after the slices were isolated",
+                       channel));
+      end
+    end
   endtask
 
   // RESETS
@@ -1422,15 +1689,14 @@ module hpt_top_tb;
   endtask
 
   // HEAP
-  // Pages of different rates in epoch 0, nothing near the tick, so that the forwarded candidates are known:
-  // every hot page with its halved count. The heap is drained while the candidates still arrive.
+  // Pages of different rates in epoch 0, nothing near the tick, so that a model of the sampling buffers gives
+  // the forwarded candidates: every hot page with its halved count. The heap is drained while the
+  // candidates still arrive.
   task automatic test_heap();
-    localparam int THRESHOLD = 8;
-    int cold;
-    int hot;
+    localparam int THRESHOLD = 64;
     int total;
-    int reads [SLICES][$];
-    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] pages [SLICES][SAMPLE_ENTRIES + 9];
+    int targets [SAMPLE_ENTRIES];
     logic [31:0] value;
     longint inserted;
     longint dropped;
@@ -1447,42 +1713,63 @@ module hpt_top_tb;
 
     write_register(NODE_TOP, REG_HOT_THRESHOLD, 32'(THRESHOLD));
     power_up(1'b0);
+    sample_model_on = 1'b1;
 
-    // Each slice sees SAMPLE_ENTRIES pages, so its sampling buffer never replaces an entry
-    cold = (SAMPLE_ENTRIES + 7) / 8;
-    hot = SAMPLE_ENTRIES - cold;
-    total = 0;
+    // Page numbers spread over all 34 bits, unique in each slice
+    for (int channel = 0; channel < SLICES; channel++) begin
+      bit used [longint];
+      for (int index = 0; index < SAMPLE_ENTRIES + 9; index++) begin
+        logic [30:0] spread;
+        do begin
+          spread = 31'(rand32(STREAM_TOP));
+        end while (used.exists(longint'(spread)));
+        used[longint'(spread)] = 1'b1;
+        pages[channel][index] = {spread, 3'(channel)};
+      end
+    end
+
+    // Entry k of each buffer takes page k. Five stay below the threshold. Entries 30 to 34 form one search
+    // group and start level at 8, the least of all, so that four new pages replace them in index order on
+    // ties. Each new page is then read up to 260, which puts the group's keys above 256 while the cold
+    // entries stay below 256 and above the group's counts less 256.
     for (int channel = 0; channel < SLICES; channel++) begin
       for (int index = 0; index < SAMPLE_ENTRIES; index++) begin
-        int reads_of_page;
-        page = {(32'(channel) << 24) | 32'(index), 2'b00};
-        // One page on each side of the threshold, the others well above or below it
-        if (index == 0) begin
-          reads_of_page = THRESHOLD;
-        end else if (index < hot) begin
-          reads_of_page = 2 * THRESHOLD + 2 + ((index * 37 + channel * 11) % 140);
-        end else if (index == hot) begin
-          reads_of_page = THRESHOLD - 1;
+        if (index < 4 || index == 5) begin
+          targets[index] = 20 + 7 * index + channel;
+        end else if (index == 4) begin
+          targets[index] = 130;
+        end else if (index >= 30 && index <= 34) begin
+          targets[index] = 8;
         end else begin
-          reads_of_page = 1 + (index % (THRESHOLD - 1));
+          targets[index] = THRESHOLD + ((index * 37 + channel * 11) % 180);
         end
-        if (index < hot) begin
-          candidate_count[longint'(page)] = reads_of_page / 2;
-          total++;
-        end
-        reads[channel].push_back(reads_of_page);
       end
+
       // Lines of a page cycle through its 64 lines; pages are interleaved
       for (int round = 0; round < 300; round++) begin
         for (int index = 0; index < SAMPLE_ENTRIES; index++) begin
-          if (round < reads[channel][index]) begin
-            page = {(32'(channel) << 24) | 32'(index), 2'b00};
-            cpl_script[channel].push_back({page, 6'(round)});
+          if (round < targets[index]) begin
+            cpl_script[channel].push_back({pages[channel][index], 6'(round)});
           end
         end
       end
+
+      for (int index = SAMPLE_ENTRIES; index < SAMPLE_ENTRIES + 4; index++) begin
+        for (int round = 0; round < 260; round++) begin
+          cpl_script[channel].push_back({pages[channel][index], 6'(round)});
+        end
+      end
+      for (int round = 8; round < 264; round++) begin
+        cpl_script[channel].push_back({pages[channel][34], 6'(round)});
+      end
+
+      // The next new page replaces the least cold entry, then a few pages churn the cold entries
+      for (int index = SAMPLE_ENTRIES + 4; index < SAMPLE_ENTRIES + 9; index++) begin
+        for (int round = 0; round < 1 + (index + channel) % 3; round++) begin
+          cpl_script[channel].push_back({pages[channel][index], 6'(round)});
+        end
+      end
     end
-    $display("heap: %0d candidates expected from %0d slices", total, SLICES);
 
     waited = 0;
     while (waited < 60000) begin
@@ -1501,6 +1788,13 @@ module hpt_top_tb;
       fail("heap test completions ran into the tick");
     end
     expect_register(NODE_TOP, REG_HEAP_INSERTS, 32'h0, "HEAP_INSERTS before the tick");
+    total = 0;
+    for (int channel = 0; channel < SLICES; channel++) begin
+      sample_tick(channel, COUNT_W'(THRESHOLD));
+      total += int'(sample_forwards[channel]);
+    end
+    sample_model_on = 1'b0;
+    $display("heap: %0d candidates expected from %0d slices", total, SLICES);
 
     // A drain started just before the tick: the candidates arrive while it runs, wait, and are not in it
     wait_until(tick_cycle(1) - 30);
@@ -1530,7 +1824,10 @@ module hpt_top_tb;
       fail($sformatf("%0d candidates reached the heap (inserted or dropped) within 6000 cycles, expected %0d",
                      inserted + dropped, total));
     end
+    // The engine stalls often, so that the heap holds slots read ahead while it waits
+    u_mig.rsp_ready_percent = 25;
     u_mig.drain(second_count);
+    u_mig.rsp_ready_percent = 100;
     check_drained("second drain", returned);
     check_heap_order("second drain");
     lowest = 4096;
@@ -1546,6 +1843,9 @@ module hpt_top_tb;
              dropped, first_count, second_count);
     if (forwarded != longint'(total)) begin
       fail($sformatf("slices forwarded %0d pages, expected %0d", forwarded, total));
+    end
+    for (int channel = 0; channel < SLICES; channel++) begin
+      expect_register(4'(channel), REG_FWD, 32'(sample_forwards[channel]), "FWD against the sampling model");
     end
     if (inserted + dropped != forwarded) begin
       fail($sformatf("HEAP_INSERTS %0d + HEAP_DROPS %0d differ from %0d pages forwarded", inserted, dropped, forwarded));
@@ -1600,12 +1900,10 @@ module hpt_top_tb;
     for (int channel = 0; channel < SLICES; channel++) begin
       longint taken;
       taken = channel_count[channel].cpl_accepted - accepted_before[channel];
-      if (taken > longint'(WBQ_DEPTH)) begin
-        fail($sformatf("channel %0d accepted %0d dirty-victim misses with mwr_ready low, more than the %0d queue entries",
+      // Every miss keeps the entry it reserved for its dirty victim, so exactly the whole queue is taken
+      if (taken != longint'(WBQ_DEPTH)) begin
+        fail($sformatf("channel %0d accepted %0d dirty-victim misses with mwr_ready low and an empty queue of %0d entries",
                        channel, taken, WBQ_DEPTH));
-      end
-      if (taken == 0) begin
-        fail($sformatf("channel %0d accepted no completion with mwr_ready low and an empty queue", channel));
       end
       if (ch_cpl_ready[channel] !== 1'b0) begin
         fail($sformatf("channel %0d cpl_ready high with the write-back queue full", channel));
