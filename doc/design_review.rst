@@ -260,3 +260,82 @@ buffer per input pin).
      - * ``power``, power-down in mid-traffic with a controller that presents
          up to 16 cycles after each enable falls
        * message protocol model
+
+Findings of the build
+---------------------
+
+These cases were found after the RTL and the layout existed, by the bench, by
+sign-off or while we wrote the constraints' reasons. Each held for the design
+as it then stood and was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, and the rule it led to
+     - covered by
+   * - B1
+     - The controller presents a lookup to every slice in every cycle while
+       tiering is disabled. The slice's ``sts_idle`` counted lookups in the
+       pipeline, so it never rose, and power-down stayed in draining for ever.
+     - high
+     - ``sts_idle`` follows the interface: no completion in the pipeline, an
+       empty write-back queue and no scrub frame. Lookups count only in
+       ``sts_wlk_idle``.
+     - * ``lookup``, power-down under lookups in every cycle, then at line
+         rate
+   * - B6
+     - The same power-down with a lookup in every cycle, which the slice takes
+       at one per 2 cycles, just above the subchannel's line rate. The walker
+       starts a frame only with no lookup waiting, so the drain gets no frame
+       and power-down stays in draining as long as the lookups go on. Nothing
+       is lost, and the drain ends once the rate falls.
+     - medium
+     - No change to the design, since lookups keep their 7-cycle bound only
+       ahead of the walker. The interface gains controller rule C8 (completions
+       and lookups together within line rate). A controller that breaks it
+       delays power-down without bound; this stays listed as a weakness.
+     - * ``lookup``, 4,000 cycles of lookups in every cycle while draining,
+         then line rate
+   * - B2
+     - The clamp enables had two cycles in the top's constraints on the
+       grounds that the channel enables rise two cycles after ``iso_en``
+       falls. They rise in the same cycle. The exception still holds, because
+       every ready, valid and status output already shows its clamp value on
+       both sides of each ``iso_en`` edge, except ``sts_drained``, which is
+       high when ``iso_en`` rises at the end of a drain. Its two status copies
+       could take a value that had not settled.
+     - medium
+     - The reason in the constraints was rewritten, and the ``sts_drained``
+       clamps are timed in one cycle. A multicycle path needs a proof or a
+       bench assertion.
+     - * assertions ``a_iso_release``, ``a_iso_edge`` and ``a_iso_fall`` in
+         every bench run
+       * sign-off ``slack`` and ``exceptions``
+   * - B3
+     - The slice's M5 straps stood so that one crossed the west end of an
+       SRAM's supply bars, and pdngen clipped its via there to 39 nm from the
+       SRAM's read-data pin (M4 needs 40). Sign-off samples windows, so only
+       a top run found it, in one of the eight copies.
+     - medium
+     - The straps moved 0.1 um east, and every M4 to M5 via over the SRAMs is
+       now a full two-cut via.
+     - * sign-off ``drc`` at the top
+   * - B4
+     - Setup repair took out the port buffer of ``core_rst_n`` (on an earlier
+       build, of three ring inputs), so the port met logic directly.
+     - low
+     - After each repair the flow buffers every data input that is not
+       driving a single buffer.
+     - * sign-off ``electrical`` at the top
+   * - B5
+     - A scan chain of the ring clock ended on the first stage of the ring
+       reset synchronizer, because the flow's name match for first stages did
+       not allow for escaped brackets.
+     - medium
+     - The match allows them, and such a stage is moved to the front of its
+       chain.
+     - * sign-off ``crossings`` at the top

@@ -382,11 +382,17 @@ module hpt_top_tb;
         "a_iso_edge: channel %0d ready or valid high in the cycle its enables rose (cpl_ready %b, wlk_req_ready %b, mwr_valid %b, wlk_rsp_valid %b)",
         channel, ch_cpl_ready[channel], ch_wlk_req_ready[channel], ch_mwr_valid[channel], ch_wlk_rsp_valid[channel]));
 
-    // The switch opens 3 cycles after iso_en rises, so the first powering-down cycle is 3 before it
+    // The switch opens 3 cycles after iso_en rises, so the first powering-down cycle is 3 before it. A
+    // ready may still be high in the last draining cycle, so no valid may be high on either side then or
+    // in the cycle after, while the clamp changes the ports.
     a_iso_fall: assert property (@(posedge core_clk) disable iff (!checks_on)
-        !hp_switch_en && $past(hp_switch_en) && iso_from_draining |-> $past(iso_handshake[channel], 3) == 1'b0)
+        !hp_switch_en && $past(hp_switch_en) && iso_from_draining |-> $past(iso_handshake[channel], 3) == 1'b0
+        && $past(ch_mwr_valid[channel] | ch_wlk_rsp_valid[channel], 4) == 1'b0
+        && $past(ch_cpl_valid[channel] | ch_wlk_req_valid[channel], 4) == 1'b0
+        && $past(ch_cpl_valid[channel] | ch_wlk_req_valid[channel], 3) == 1'b0)
       else fail($sformatf(
-        "a_iso_fall: channel %0d ready or valid high in the first cycle after draining ended", channel));
+        "a_iso_fall: channel %0d has a ready or valid high in the first cycle after draining ended, or a valid in the last draining cycle",
+        channel));
   end
 
   // SEQUENCER ORDER SEEN AT THE PORTS

@@ -149,13 +149,15 @@ if {$mode ne "scan_shift"} {
 
 # ISOLATION
 # iso_en falls at the edge at which cfg_enable and both channel enables rise, and rises as the sequencer
-# leaves draining, three cycles before hp_switch_en falls. Around either edge every ready, valid, event,
-# forward valid and status output of a slice already shows its clamp value: after the slice reset nothing
-# has been presented, and after a drain the slice is idle with an empty forward queue. Channel and forward
-# data are read only with their valid. The clamped values therefore hold through the cycle after iso_en
-# changes, and the paths through the clamp enables get two cycles. The bench asserts the clamp values at
-# both edges. sts_drained is still high when iso_en rises, so its clamp (spine bit 47) keeps one cycle.
-# After a power-good loss the sequencer isolates at once, and the slice outputs are invalid anyway.
+# leaves draining, three cycles before hp_switch_en falls. At the release every ready, valid, event, forward
+# valid and status output of a slice already shows its clamp value, since nothing has been presented since
+# the slice reset. At isolation every valid, event, forward valid and status output does too, since the
+# slice is drained and idle. A ready may still be high then, but the enables have been low for longer than
+# the stop latency, so no valid is presented that it could take. Channel and forward data are read only
+# with their valid. So no transfer depends on a clamped value in the cycle after iso_en changes, and the
+# paths through the clamp enables get two cycles. The bench asserts this at both edges. sts_drained is
+# still high when iso_en rises, so its clamp (spine bit 47) keeps one cycle. After a power-good loss the
+# sequencer isolates at once, and the slice outputs are invalid anyway.
 set clamp_enables {}
 foreach pin [get_pins {u_clamp_channel_*/B u_clamp_status_*/B u_clamp_spine_*/B}] {
   if {![string match {u_clamp_spine_*g_bit*47*} [get_full_name $pin]]} {
