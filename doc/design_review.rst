@@ -266,7 +266,7 @@ Findings of the build
 
 These cases were found after the RTL and the layout existed, by the bench, by
 sign-off or while we wrote the constraints' reasons. Each held for the design
-as it then stood and was fixed.
+as it then stood. B1 to B5 were fixed; B6 and B7 stay open as their rows say.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +339,16 @@ as it then stood and was fixed.
      - The match allows them, and such a stage is moved to the front of its
        chain.
      - * sign-off ``crossings`` at the top
+   * - B7
+     - At power-on the top's flops hold any value until the core reset has
+       passed its synchronizer, 2 to 3 core cycles after the clock starts. The
+       sequencer's ``hp_switch_en`` and slice reset outputs are then undefined,
+       so the switch may close and the slice may leave reset with state that
+       was never reset. The gate-level runs of the top stop there at time 0 on
+       the slice model's own assertions.
+     - medium
+     - Open. Either the sequencer's switch, isolation and slice reset flops
+       take ``core_rst_n`` asynchronously, or the chip's power-on sequence
+       holds the clocks until the reset is in; the slice model's assertions
+       need a guard that a reset has been seen.
+     - * sign-off ``gatesim`` at the top (fails)

@@ -793,8 +793,11 @@ Other margins
 - Lookup: 7 cycles is 6.25 ns, with one cycle spare in the schedule above.
 - Heap: at most 8 x 40 = 320 candidates a tick, taken in 1,280 cycles at one
   per 4 cycles, against an epoch of at least 65,536.
-- Drain at power-down: one pass of 256 frames, 512 cycles without lookups, and
-  at most 28,672 cycles with lookups at line rate.
+- Drain at power-down: one pass of 256 frames, 512 cycles without lookups if
+  every frame finds the write-back queue free, and at most 28,672 cycles with
+  lookups at line rate. The bench measures 1,636 to 3,743 cycles without
+  lookups, because a frame waits for five free queue entries and completions
+  presented late in the stop latency restart the pass.
 - Heap drain: 255 slots at 2 cycles each, about 514 cycles from the request to
   the end marker without back-pressure.
 - Epoch wrap: 16 shortest epochs are 0.94 ms.
@@ -804,7 +807,22 @@ Other margins
 Status
 ------
 
-The die outline is not frozen yet. The slice size, the cell estimate and the
-die dimensions above are first estimates from SRAM areas and a flop count. They
-will be replaced by the figures of the first synthesis and placement, and the
-outline is frozen with the RTL.
+The RTL is frozen at commit 5a5d9b6, the last change to ``rtl/``. From here an
+RTL change needs a reason from a report, a review or a failing test. The die
+outline is frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width
+     - height
+     - area
+   * - ``hpt_top``
+     - 517.104 um
+     - 263.520 um
+     - 136,267 um2 (1.96:1)
+   * - ``hpt_slice``
+     - 111.456 um
+     - 112.320 um
+     - 12,519 um2

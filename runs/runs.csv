@@ -7,3 +7,5 @@ clock_and_route_trials,4a8fe02,hpt_slice,6_final,34.7,0,8.3,0,0,,,copy with pins
 clock_and_route_trials,4a8fe02,hpt_top,6_final,10.5,0,10.2,0,1,,,copy with strap pieces removed
 integrated_flow,d809530,hpt_slice,6_final,38.5,0,10.89,0,0,,35715,clean build; sign-off setup +48.1 hold +6.4
 integrated_flow,d809530,hpt_top,6_final,32.52,0,7.45,0,0,,50831,clean build; sign-off setup +27.2 hold +5.0
+second_signoff,7a85e12,hpt_slice,signoff,51.9,,9.1,0,0,4989.4,,whole run SIGNOFF PASS; IR 0.21%; mutants 96.7%
+second_signoff,7a85e12,hpt_top,signoff,30.0,,4.1,1,0,,51383,split runs; gatesim and IR fail; mutants 80%

@@ -15,6 +15,10 @@ hpt_slice,setup_slack_ns,0.051866
 hpt_slice,synth_cells,31296
 hpt_slice,timed_endpoints,34494
 hpt_slice,wire_length_um,225541
+hpt_top,bench_cpl_per_kcycle,500
+hpt_top,bench_cycles,147096
+hpt_top,bench_power_window_end_ns,118879
+hpt_top,bench_power_window_start_ns,115311
 hpt_top,cell_area_um2,6235.31
 hpt_top,core_area_um2,136267
 hpt_top,die_area_um2,136267
@@ -24,7 +28,8 @@ hpt_top,hold_slack_ns,0.004108
 hpt_top,max_delays_ns,35.8929
 hpt_top,multicycles,3
 hpt_top,period_ns,0.892857
-hpt_top,setup_slack_ns,-0.138125
+hpt_top,power_mw,290.365
+hpt_top,setup_slack_ns,0.029957
 hpt_top,synth_cells,35093
 hpt_top,timed_endpoints,71552
 hpt_top,wire_length_um,314737
