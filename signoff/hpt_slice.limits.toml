@@ -33,3 +33,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_cpl_per_kcycle"       # completions accepted per 1,000 cycles, full offered load
 min = 500
+
+[[goal]]
+figure = "die_area_um2"               # frozen outline at RTL freeze, 111.456 x 112.320 um at 66% utilization
+max = 12519

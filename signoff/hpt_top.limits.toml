@@ -75,3 +75,7 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_cpl_per_kcycle"       # completions accepted per 1,000 cycles by the slowest slice
 min = 500
+
+[[goal]]
+figure = "die_area_um2"               # frozen outline at RTL freeze, 517.104 x 263.520 um (about 2:1)
+max = 136268
