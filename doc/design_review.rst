@@ -266,7 +266,7 @@ Findings of the build
 
 These cases were found after the RTL and the layout existed, by the bench, by
 sign-off or while we wrote the constraints' reasons. Each held for the design
-as it then stood. B1 to B5 were fixed; B6 and B7 stay open as their rows say.
+as it then stood. B1 to B5 and B7 were fixed; B6 stays open as its row says.
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +347,12 @@ as it then stood. B1 to B5 were fixed; B6 and B7 stay open as their rows say.
        was never reset. The gate-level runs of the top stop there at time 0 on
        the slice model's own assertions.
      - medium
-     - Open. Either the sequencer's switch, isolation and slice reset flops
-       take ``core_rst_n`` asynchronously, or the chip's power-on sequence
-       holds the clocks until the reset is in; the slice model's assertions
-       need a guard that a reset has been seen.
-     - * sign-off ``gatesim`` at the top (fails)
+     - The ``core_rst_n`` pin now forces ``hp_switch_en`` low, ``iso_en``
+       high and every slice reset low by gates after the sequencer's
+       registers, with no clock needed. The registers stay scanned and
+       synchronous, and they still hold their reset values when the pin
+       rises, so the release follows the sequencer's steps. A chip need not
+       hold its clock until the reset is in.
+     - * reset check, power-on with every clock stopped (failed on the RTL
+         of 5a5d9b6, passes now)
+       * sign-off ``gatesim`` at the top

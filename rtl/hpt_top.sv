@@ -1208,6 +1208,7 @@ module hpt_top
   top_supply_seq u_supply_seq (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .power_on_rst_n (core_rst_n),
     .test_mode      (test_mode),
     .tiering_enable (tiering_enable),
     .test_hold_req  (test_hold_req),

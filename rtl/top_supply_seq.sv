@@ -4,6 +4,7 @@ module top_supply_seq
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                power_on_rst_n,   // core reset pin, before its synchronizer
   input  logic                test_mode,
 
   // REQUESTS FROM THE CONTROL REGISTER
@@ -93,6 +94,7 @@ module top_supply_seq
 
   logic                     iso_q;
   logic                     switch_q;
+  logic                     slice_rst_q;
 
   // INPUT REGISTERS
   hpt_sync #(
@@ -305,7 +307,7 @@ module top_supply_seq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       iso_q <= 1'b1;
-      slice_rst_n <= 1'b0;
+      slice_rst_q <= 1'b0;
       slice_clk_en <= 1'b0;
       ch_cpl_enable <= 1'b0;
       ch_wlk_enable <= 1'b0;
@@ -316,7 +318,7 @@ module top_supply_seq
       state <= REPORT_POWERING_DOWN;
     end else begin
       iso_q <= 1'b1;
-      slice_rst_n <= 1'b0;
+      slice_rst_q <= 1'b0;
       slice_clk_en <= 1'b1;
       ch_cpl_enable <= 1'b0;
       ch_wlk_enable <= 1'b0;
@@ -338,12 +340,12 @@ module top_supply_seq
           state <= REPORT_POWERING_UP;
         end
         ST_UP_ISOLATE: begin
-          slice_rst_n <= 1'b1;
+          slice_rst_q <= 1'b1;
           state <= REPORT_POWERING_UP;
         end
         ST_TRACK: begin
           iso_q <= 1'b0;
-          slice_rst_n <= 1'b1;
+          slice_rst_q <= 1'b1;
           ch_cpl_enable <= 1'b1;
           ch_wlk_enable <= 1'b1;
           cfg_enable <= 1'b1;
@@ -351,13 +353,13 @@ module top_supply_seq
         end
         ST_HOLD: begin
           iso_q <= 1'b0;
-          slice_rst_n <= 1'b1;
+          slice_rst_q <= 1'b1;
           test_hold <= 1'b1;
           state <= REPORT_TEST_HOLD;
         end
         ST_HOLD_EXIT: begin
           iso_q <= 1'b0;
-          slice_rst_n <= 1'b1;
+          slice_rst_q <= 1'b1;
           state <= REPORT_TEST_HOLD;
         end
         ST_HOLD_RESET: begin
@@ -366,14 +368,14 @@ module top_supply_seq
         end
         ST_DRAIN_CPL: begin
           iso_q <= 1'b0;
-          slice_rst_n <= 1'b1;
+          slice_rst_q <= 1'b1;
           ch_wlk_enable <= 1'b1;
           cfg_enable <= 1'b1;
           state <= REPORT_DRAINING;
         end
         ST_DRAIN_WAIT: begin
           iso_q <= 1'b0;
-          slice_rst_n <= 1'b1;
+          slice_rst_q <= 1'b1;
           ch_wlk_enable <= 1'b1;
           cfg_enable <= 1'b1;
           cfg_drain_req <= 1'b1;
@@ -381,17 +383,17 @@ module top_supply_seq
         end
         ST_DRAIN_WLK: begin
           iso_q <= 1'b0;
-          slice_rst_n <= 1'b1;
+          slice_rst_q <= 1'b1;
           cfg_enable <= 1'b1;
           cfg_drain_req <= 1'b1;
           state <= REPORT_DRAINING;
         end
         ST_DOWN_ISOLATE: begin
-          slice_rst_n <= 1'b1;
+          slice_rst_q <= 1'b1;
           state <= REPORT_POWERING_DOWN;
         end
         ST_DOWN_CLOCK: begin
-          slice_rst_n <= 1'b1;
+          slice_rst_q <= 1'b1;
           slice_clk_en <= 1'b0;
           state <= REPORT_POWERING_DOWN;
         end
@@ -408,10 +410,14 @@ module top_supply_seq
     end
   end
 
-  // TEST MODE OVERRIDES
-  // Scan shift must neither switch the slice rail off nor clamp the slice chains.
-  assign hp_switch_en = switch_q || test_mode;
-  assign iso_en = iso_q && !test_mode;
+  // POWER-ON STATE AND TEST MODE OVERRIDES
+  // The core reset pin opens the switch, isolates and resets the slices at once, because these registers
+  // reset only once the synchronizer has passed the reset on a running clock. They still hold their reset
+  // values when the pin rises, so the release follows the steps. Scan shift must neither switch the slice
+  // rail off nor clamp the slice chains.
+  assign hp_switch_en = (switch_q && power_on_rst_n) || test_mode;
+  assign iso_en = (iso_q || !power_on_rst_n) && !test_mode;
+  assign slice_rst_n = slice_rst_q && power_on_rst_n;
   assign power_good = pg_sync;
 
 endmodule

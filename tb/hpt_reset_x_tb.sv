@@ -22,13 +22,15 @@ module hpt_reset_x_tb;
   logic                      core_clk = 1'b0;
   logic                      ring_clk = 1'b0;
   logic                      tck = 1'b0;
-  logic                      core_rst_n = 1'b1;
+  logic                      core_rst_n = 1'b0;
   logic                      ring_rst_n = 1'b1;
   logic                      trst_n = 1'b1;
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
-  always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
-  always #(TCK_PERIOD / 2) tck = ~tck;
+  bit                        clocks_running = 1'b0;
+
+  always #(CORE_PERIOD / 2) if (clocks_running) core_clk = ~core_clk;
+  always #(RING_PERIOD / 2) if (clocks_running) ring_clk = ~ring_clk;
+  always #(TCK_PERIOD / 2) if (clocks_running) tck = ~tck;
 
   // IDLE INPUTS
   logic                      mig_req_valid = 1'b0;
@@ -215,6 +217,25 @@ module hpt_reset_x_tb;
     end
   end
 
+  // The switch open, the slice outputs clamped and every slice held in reset
+  task automatic check_power_on_state();
+    if (hp_switch_en !== 1'b0) begin
+      failures++;
+      $error("power-on: hp_switch_en is %b with the core reset low, 0 expected", hp_switch_en);
+    end
+    if (ch_cpl_ready !== '0 || ch_mwr_valid !== '0 || ch_wlk_req_ready !== '0 || ch_wlk_rsp_valid !== '0) begin
+      failures++;
+      $error("power-on: clamped channel outputs cpl_ready %b, mwr_valid %b, wlk_req_ready %b, wlk_rsp_valid %b, all 0 expected",
+             ch_cpl_ready, ch_mwr_valid, ch_wlk_req_ready, ch_wlk_rsp_valid);
+    end
+    for (int i = 0; i < SLICES; i++) begin
+      if (slice_rst_n[i] !== 1'b0) begin
+        failures++;
+        $error("power-on: u_slice_%0d reset input is %b with the core reset low, 0 expected", i, slice_rst_n[i]);
+      end
+    end
+  endtask
+
   // STEPS
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -305,7 +326,17 @@ module hpt_reset_x_tb;
       clock_edges[i] = 0;
     end
 
-    // POWER-ON
+    // POWER-ON WITH THE CLOCKS STOPPED
+    // The core reset is low from time 0 and no clock has run yet, so only the reset pin can define the
+    // switch, the isolation and the slice resets.
+    #10ns;
+    check_power_on_state();
+    $display("power-on with the clocks stopped: hp_switch_en %b, slice resets %b", hp_switch_en, slice_rst_n);
+    core_rst_n = 1'b1;
+    #10ns;
+    clocks_running = 1'b1;
+
+    // FIRST RESET
     // The clocks run with every reset released, so every flop, the clock gates' enables included,
     // is unknown when the resets arrive.
     core_cycles(50);
