@@ -674,8 +674,212 @@ the combinational cells, the clock tree and the taps, we keep the planned
 36,000 instances at about 0.10 um2 each, which gives the 3,700 um2 above. Each
 sampling entry costs about 300 instances (its flops, match, merge and share of
 the least-count search), which is how ``SAMPLE_ENTRIES`` moves the size. The
-top's 30,000 instances (about 3,000 um2) and its six register files (876.8 um2)
-take a small part of the west column and the spine.
+top's own cells, sized below, and its six register files (876.8 um2) take a
+small part of the west column and the spine.
+
+Top cells
+~~~~~~~~~
+
+The top's 30,000 instances were an estimate, made without a breakdown by unit.
+The build of 7a85e12 has 35,093 cells in the top's synthesized netlist and
+42,578 own cells after routing, or 51,383 with its 8,805 taps and end caps. Both
+levels count instances the same way, with taps and end caps as defined under
+Levels, so the slice stands at 35,795 against 36,000 and the top at 51,383
+against 30,000. The function is the one planned, and nothing was added or left
+out to move the count. The estimate was low.
+
+The table was produced by ``scripts/cell_count.py`` from the top's synthesized
+netlist (``1_synth.v``) and routed DEF (``6_final.def``) of the build of
+7a85e12, with its five synchronizer rows added up. Synthesis keeps the names of
+registers and instantiated cells and leaves the other logic unnamed. The script
+counts an unnamed cell with the unit whose registers it feeds, or with the unit
+that drives it when it feeds none. Logic between two units therefore stands with
+the receiving one. Part of the counter read multiplexers of ``top_regs``, for
+example, is counted with the ring nodes whose response registers it loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 9 10 9 47
+
+   * - unit
+     - copies
+     - registers
+     - synthesized
+     - routed
+     - size follows from
+   * - ``u_regs``
+     - 1
+     - 1,986
+     - 10,445
+     - 10,791
+     - 58 saturating 32-bit counters (seven a slice, ``HEAP_INSERTS`` and
+       ``HEAP_DROPS``), each with its incrementer and all-ones detect, hold
+       1,856 of the flops. The writable words and the registered events and
+       status hold the other 130.
+   * - ``u_heap``
+     - 1
+     - 2,622
+     - 10,439
+     - 10,764
+     - Levels 0 to 4 in flops (31 x 46 = 1,426), the value of each of the 7
+       stages (322), both children of the four stages whose children are flops
+       (368) and the insert queue (184). The logic selects children in the flop
+       levels, compares counts in each stage, drives the register-file ports
+       and reads the flop levels for a drain.
+   * - ``u_ring_*``
+     - 8
+     - 1,784
+     - 7,029
+     - 6,995
+     - 223 flops a node: head and skid stages of the 48-bit packet (98), the
+       request (46), the response on each side of the crossing (66), the
+       handshake and three synchronizers (13). Part of the counter read
+       multiplexers is counted here.
+   * - ``u_ring_top``
+     - 1
+     - 223
+     - 890
+     - 889
+     - The same node, with the read multiplexer of the ten top words.
+   * - ``u_merge_*``
+     - 4
+     - 1,050
+     - 3,383
+     - 3,389
+     - A two-entry buffer of 46 bits on each input, three inputs at nodes 0 to
+       2 (276 flops each) and two at node 3 (184), the round-robin grant and the
+       output select.
+   * - ``u_clamp_channel_*``
+     - 8
+     - 0
+     - 620
+     - 616
+     - One kit gate for each of the 77 channel output bits.
+   * - ``u_clamp_spine_*``
+     - 8
+     - 0
+     - 490
+     - 490
+     - One gate for each of the 61 spine bits (forward bus, drained status,
+       events, MBIST result and scan outputs).
+   * - ``u_clamp_status_*``
+     - 8
+     - 0
+     - 17
+     - 16
+     - The two idle bits.
+   * - ``u_mbist``
+     - 1
+     - 62
+     - 530
+     - 533
+     - March C- for the six register files, with a compare of 312 read bits
+       (2 x 64 + 4 x 46), and the 30 fail bits.
+   * - ``u_mig``
+     - 1
+     - 99
+     - 388
+     - 376
+     - The two-entry output register of 47-bit beats (94 flops).
+   * - ``u_supply_seq``
+     - 1
+     - 53
+     - 309
+     - 290
+     - The step state, a 13-bit step counter that reaches
+       ``POWER_UP_TIMEOUT``, and the registered channel valids (16) and slice
+       status.
+   * - ``u_epoch``
+     - 1
+     - 37
+     - 300
+     - 296
+     - A 32-bit count against ``EPOCH_LEN``, the 4-bit epoch and the tick.
+   * - ``u_tap``
+     - 1
+     - 47
+     - 210
+     - 208
+     - Controller, instruction register, 32-bit data register and MBIST run
+       bit.
+   * - synchronizers
+     - 5
+     - 12
+     - 27
+     - 27
+     - Reset synchronizers of the three clocks, MBIST run and status.
+   * - ``u_slice_cg_*``
+     - 8
+     - 0
+     - 9
+     - 10
+     - One clock gate a slice and their common enable.
+   * - no unit reached
+     -
+     -
+     - 7
+     - 0
+     - Ties of the top's scan outputs, which layout stitches.
+   * - units
+     -
+     - 7,975
+     - 35,093
+     - 35,690
+     -
+   * - port buffers
+     -
+     -
+     -
+     - 1,611
+     - One on nearly every one of the 1,632 port bits.
+   * - repair buffers
+     -
+     -
+     -
+     - 4,890
+     - Buffers and inverters of setup, slew and hold repair (1,293 for hold).
+   * - clock tree
+     -
+     -
+     -
+     - 387
+     -
+   * - own cells
+     -
+     -
+     - 35,093
+     - 42,578
+     -
+   * - taps and end caps
+     -
+     -
+     -
+     - 8,805
+     -
+   * - placed instances
+     -
+     -
+     -
+     - 51,383
+     - Against the planned 30,000.
+
+The counters and the ring nodes make most of the difference. The interface
+defines the slice counters as 32-bit and saturating and keeps them in the top, so
+that they hold their values while the slices are off, and that gives 1,792
+counter flops before any logic. Each of the nine ring nodes registers a packet
+twice on the ring side and a request and a response on each side of its
+crossing. Layout then adds 6,888 cells that synthesis does not see, and the
+units grow by 597 cells, mostly the 312 tie cells of the heap's register-file
+inputs and logic that timing repair restructured. Of the 8,805 taps and end
+caps, 7,040 are end caps, two on each of the row pieces that the slices and
+register files cut the top's rows into, and 1,765 are taps at the 25 um tap
+distance. They follow from the floorplan, not from the logic.
+
+The own cells and taps take 6,492 um2, which is the routed top's design area of
+107,519 um2 (from its final report in the build) less the eight slices
+(100,150 um2) and the register files (876.8 um2). That is 18% of the 36,117 um2
+that the slices leave of the frozen outline, so the top still fits its west
+column, spine, edge strips and channels.
 
 Die outline
 ~~~~~~~~~~~

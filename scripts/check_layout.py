@@ -16,6 +16,8 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 # Utilization may move 3 points from the floorplan's 66% with the repair and clock tree cells, and the
 # outline is taken as 2:1 within 10%. The planned instance counts are given to the nearest thousand, and
 # 500 instances is also about one sampling-buffer entry, the step by which the sizing parameter moves a slice.
+# Both levels count placed instances alike: every standard cell with the taps and end caps, the buffers and
+# the clock tree, and never fill, decap or a macro, so the slices' cells are not part of the top's count.
 UTILIZATION = {"hpt_slice": (0.66, 0.03)}
 CHANNEL_MAX_UM = 12.0
 OUTLINE_RATIO = (2.0, 0.10)
@@ -23,6 +25,10 @@ INSTANCES = {"hpt_slice": (36000, 500), "hpt_top": (30000, 500)}
 SLVT_MAX = 0.35
 SLVT = re.compile(r"_SL$")
 BUFFERS = re.compile(r"^(BUF|HB\d|INV)")
+
+# A kit that gives its physical cells no LEF class is still sorted by their names
+TAP_NAMES = re.compile(r"TAP|ENDCAP")
+FILL_NAMES = re.compile(r"^(FILL|DECAP)")
 
 
 def settings(level):
@@ -79,8 +85,10 @@ def lef_macros(paths):
             kind = re.search(r"^\s*CLASS ([A-Z ]+?)\s*;", body, re.M)
             kind = kind.group(1) if kind else "CORE"
             macros[name] = {"w": float(size.group(1)), "h": float(size.group(2)), "pins": pins,
-                            "block": kind.startswith("BLOCK"), "fill": kind == "CORE SPACER",
-                            "tap": kind == "CORE WELLTAP"}
+                            "block": kind.startswith("BLOCK"),
+                            "fill": kind == "CORE SPACER" or bool(FILL_NAMES.match(name)),
+                            "tap": kind in ("CORE WELLTAP", "CORE ENDCAP") or kind.startswith("ENDCAP")
+                            or bool(TAP_NAMES.search(name))}
     return macros
 
 
@@ -399,17 +407,19 @@ def check_outline(layout, macros, report):
 
 
 def check_size(level, layout, macros, report, planned=None, slvt_max=SLVT_MAX):
-    """Standard cells with taps, end caps, buffers and the clock tree, fill and macros left out."""
+    """Placed instances, the same at every level: standard cells with taps and end caps, fill and macros left out."""
     planned, margin = planned or INSTANCES[level]
     masters = [c["master"] for c in layout["components"].values()]
     cells = [m for m in masters if not macros[m]["block"] and not macros[m]["fill"]]
     taps = sum(macros[m]["tap"] for m in cells)
     fill = sum(macros[m]["fill"] for m in masters)
+    blocks = sum(macros[m]["block"] for m in masters)
     slvt = sum(bool(SLVT.search(m)) for m in cells)
     share = slvt / len(cells) if cells else 0.0
     report.check(abs(len(cells) - planned) <= margin,
-                 f"{len(cells)} instances ({taps} taps and end caps, {len(cells) - taps} without them; "
-                 f"{fill} fill cells not counted), planned {planned} within {margin}", f"layout_{level}_instances")
+                 f"{len(cells)} instances with taps and end caps ({taps} of them, {len(cells) - taps} other cells; "
+                 f"{fill} fill cells and {blocks} macros not counted), planned {planned} within {margin}",
+                 f"layout_{level}_instances")
     report.check(bool(cells) and share <= slvt_max, f"SLVT {slvt} of {len(cells)} instances, {share:.1%}, "
                  f"at most {slvt_max:.0%}", f"layout_{level}_slvt")
 

@@ -3,6 +3,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "layout_routed"
+SIZE_CASES = ROOT / "tests" / "cases" / "layout_size"
 
 spec = importlib.util.spec_from_file_location("check_layout", ROOT / "scripts" / "check_layout.py")
 check_layout = importlib.util.module_from_spec(spec)
@@ -43,8 +44,8 @@ def size(name, capsys, pending=()):
 def test_size_passes_with_fill_left_out(capsys):
     report, output = size("slice_routed.def", capsys)
     assert report.misses == 0, output
-    assert "ok   layout_hpt_slice_instances: 4 instances (1 taps and end caps, 3 without them; " \
-           "2 fill cells not counted)" in output
+    assert "ok   layout_hpt_slice_instances: 4 instances with taps and end caps (1 of them, 3 other cells; " \
+           "2 fill cells and 0 macros not counted)" in output
     assert "ok   layout_hpt_slice_slvt: SLVT 1 of 4 instances, 25.0%" in output
 
 
@@ -57,6 +58,18 @@ def test_instances_above_the_plan_fail(capsys):
 def test_slvt_share_above_35_percent_fails(capsys):
     report, output = size("slice_routed_grown.def", capsys)
     assert "MISS layout_hpt_slice_slvt: SLVT 3 of 6 instances, 50.0%, at most 35%" in output
+
+
+def test_both_levels_count_alike_with_taps_and_end_caps(capsys):
+    macros = check_layout.lef_macros([SIZE_CASES / "cells.lef"])
+    placed = check_layout.read_def(SIZE_CASES / "placed.def")
+    for level in ("hpt_slice", "hpt_top"):
+        report = check_layout.Report()
+        check_layout.check_size(level, placed, macros, report, planned=(5, 0))
+        output = capsys.readouterr().out
+        assert report.misses == 0, output
+        assert f"ok   layout_{level}_instances: 5 instances with taps and end caps (2 of them, 3 other cells; " \
+               "2 fill cells and 2 macros not counted)" in output
 
 
 def test_listed_miss_is_open(capsys):
