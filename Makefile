@@ -137,30 +137,43 @@ views: hpt_slice-views
 flow: final views
 
 # HAND-OFF VIEWS
-# Each level's GDS, abstract, Liberty a corner, netlist, parasitics and functional constraints, copied
-# into one folder a level
+# Each level's GDS, abstract, Liberty a corner, netlist, parasitics and constraints by mode, and the top's UPF,
+# copied into one folder. The views of both levels are written from their routed databases by the views rule.
+# The hand-off checks and the manifest of scripts/handoff.mk come last, so a folder without its manifest is
+# incomplete.
 CORNERS := slow typical fast
 HANDOFF := $(B)/handoff
+HANDOFF_LEVELS := hpt_slice hpt_top
+HANDOFF_MODES_hpt_slice := func scan_shift mbist
+HANDOFF_MODES_hpt_top := func scan_shift mbist slices_off
+HANDOFF_SDC_hpt_slice := slice.sdc
+HANDOFF_SDC_hpt_top := top.sdc
 
+# The mode files source the level's common constraints from their own folder, which is copied with them
 define handoff_level
-$(HANDOFF)/$(1): $(B)/$(1)/6_final.gds $(B)/$(1)/6_final.v $(B)/$(1)/6_final.spef \
+handoff-$(1): $(B)/$(1)/6_final.gds $(B)/$(1)/6_final.v $(B)/$(1)/6_final.spef \
     $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(1)_$(corner).lib) $(B)/$(1)/views/$(1).lef \
-    $(wildcard constraints/$(1)/*.sdc)
-	@rm -rf $$@ && mkdir -p $$@/sdc
-	cp $(B)/$(1)/6_final.gds $$@/$(1).gds
-	cp $(B)/$(1)/6_final.v $$@/$(1).v
-	cp $(B)/$(1)/6_final.spef $$@/$(1).spef
-	cp $(B)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(1)_$(corner).lib) $$@/
-	cp constraints/$(1)/*.sdc $$@/sdc/
-	cd $$@ && sha256sum $(1).* $(1)_*.lib sdc/*.sdc > MANIFEST.sha256
-
-handoff-$(1): $(HANDOFF)/$(1)
+    $(foreach mode,$(HANDOFF_MODES_$(1)),constraints/$(1)/$(mode).sdc) constraints/$(1)/$(HANDOFF_SDC_$(1))
+	@rm -f $(HANDOFF)/MANIFEST.txt $(HANDOFF)/MANIFEST.sha256
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/sdc
+	cp $(B)/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(B)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(B)/$(1)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(B)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(foreach mode,$(HANDOFF_MODES_$(1)),constraints/$(1)/$(mode).sdc) constraints/$(1)/$(HANDOFF_SDC_$(1)) \
+	  $(HANDOFF)/$(1)/sdc/
 endef
 
-$(foreach level,hpt_slice hpt_top,$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-.PHONY: handoff handoff-hpt_slice handoff-hpt_top
-handoff: handoff-hpt_slice handoff-hpt_top
+handoff-upf: upf/hpt_top.upf
+	@rm -f $(HANDOFF)/MANIFEST.txt $(HANDOFF)/MANIFEST.sha256
+	mkdir -p $(HANDOFF)/upf
+	cp upf/hpt_top.upf $(HANDOFF)/upf/
+
+.PHONY: handoff handoff-upf $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+handoff-manifest: check-handoff handoff-upf $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+handoff: handoff-manifest
 
 # SIGN-OFF
 # The whole sign-off command at each level, one level at a time, then the own checks. Open items must be
@@ -225,5 +238,6 @@ clean:
 # OWN CHECKS AND EQUIVALENCE
 include scripts/checks.mk
 include scripts/netlist_sims.mk
+include scripts/handoff.mk
 include scripts/flat_timing.mk
 include tools/equivalence.mk

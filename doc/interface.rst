@@ -1106,9 +1106,10 @@ domain's reset is asserted. No port accepts a transfer while the logic behind
 it is in reset or powered off. A reset must be held for at least 4 cycles of
 its domain's running clock.
 
-Three sequencer outputs do not wait for the synchronizer. While ``core_rst_n``
-is low, ``hp_switch_en`` is low, ``iso_en`` is high and every slice ``rst_n``
-is low, directly from the pin and with the clocks stopped, so the switch stays
+Five sequencer outputs do not wait for the synchronizer. While ``core_rst_n``
+is low, ``hp_switch_en``, ``ch_cpl_enable`` and ``ch_wlk_enable`` are low,
+``iso_en`` is high and every slice ``rst_n`` is low, directly from the pin and
+with the clocks stopped, so the switch stays
 open and the slices stay isolated and in reset from power-on. The sequencer's
 registers behind these outputs still hold their reset values when the pin
 rises, so the outputs change only as the sequencer moves on, synchronously to
@@ -1116,8 +1117,9 @@ rises, so the outputs change only as the sequencer moves on, synchronously to
 ``hp_switch_en`` is held high and ``iso_en`` low as before, while the slice
 resets follow the registers gated by ``core_rst_n``, which the tester holds
 high outside a reset. The reset check holds ``core_rst_n`` low from time 0 with
-every clock stopped and reads the switch enable, the clamped channel outputs
-and each slice's reset input.
+every clock stopped and reads the switch enable, the channel enables, the
+clamped channel outputs and each slice's reset input, and it checks at every
+release that none of them changes.
 
 .. list-table::
    :header-rows: 1

@@ -78,6 +78,7 @@ module hpt_top
   logic                              tck_reset_n;
 
   // SEQUENCER AND SLICE CLOCKS
+  logic                              iso_request;
   logic                              iso_en;
   logic                              slice_rst_n;
   logic                              slice_clk_en;
@@ -1221,7 +1222,7 @@ module hpt_top
     .sts_drained    (all_drained),
     .sts_wlk_idle   (all_wlk_idle),
     .mbist_accepted (bist_accepted),
-    .iso_en         (iso_en),
+    .iso_en         (iso_request),
     .slice_rst_n    (slice_rst_n),
     .slice_clk_en   (slice_clk_en),
     .ch_cpl_enable  (cpl_enable),
@@ -1233,6 +1234,12 @@ module hpt_top
     .power_good     (seq_power_good),
     .power_lost     (seq_power_lost),
     .timeout        (seq_timeout)
+  );
+
+  // The power intent names this cell's output as the isolation signal of every clamp
+  BUFx4_ASAP7_75t_R u_iso_enable (
+    .A (iso_request),
+    .Y (iso_en)
   );
 
   assign ch_cpl_enable = {SLICES{cpl_enable}};

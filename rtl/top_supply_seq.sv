@@ -95,6 +95,8 @@ module top_supply_seq
   logic                     iso_q;
   logic                     switch_q;
   logic                     slice_rst_q;
+  logic                     cpl_enable_q;
+  logic                     wlk_enable_q;
 
   // INPUT REGISTERS
   hpt_sync #(
@@ -309,8 +311,8 @@ module top_supply_seq
       iso_q <= 1'b1;
       slice_rst_q <= 1'b0;
       slice_clk_en <= 1'b0;
-      ch_cpl_enable <= 1'b0;
-      ch_wlk_enable <= 1'b0;
+      cpl_enable_q <= 1'b0;
+      wlk_enable_q <= 1'b0;
       cfg_enable <= 1'b0;
       cfg_drain_req <= 1'b0;
       test_hold <= 1'b0;
@@ -320,8 +322,8 @@ module top_supply_seq
       iso_q <= 1'b1;
       slice_rst_q <= 1'b0;
       slice_clk_en <= 1'b1;
-      ch_cpl_enable <= 1'b0;
-      ch_wlk_enable <= 1'b0;
+      cpl_enable_q <= 1'b0;
+      wlk_enable_q <= 1'b0;
       cfg_enable <= 1'b0;
       cfg_drain_req <= 1'b0;
       test_hold <= 1'b0;
@@ -346,8 +348,8 @@ module top_supply_seq
         ST_TRACK: begin
           iso_q <= 1'b0;
           slice_rst_q <= 1'b1;
-          ch_cpl_enable <= 1'b1;
-          ch_wlk_enable <= 1'b1;
+          cpl_enable_q <= 1'b1;
+          wlk_enable_q <= 1'b1;
           cfg_enable <= 1'b1;
           state <= REPORT_TRACKING;
         end
@@ -369,14 +371,14 @@ module top_supply_seq
         ST_DRAIN_CPL: begin
           iso_q <= 1'b0;
           slice_rst_q <= 1'b1;
-          ch_wlk_enable <= 1'b1;
+          wlk_enable_q <= 1'b1;
           cfg_enable <= 1'b1;
           state <= REPORT_DRAINING;
         end
         ST_DRAIN_WAIT: begin
           iso_q <= 1'b0;
           slice_rst_q <= 1'b1;
-          ch_wlk_enable <= 1'b1;
+          wlk_enable_q <= 1'b1;
           cfg_enable <= 1'b1;
           cfg_drain_req <= 1'b1;
           state <= REPORT_DRAINING;
@@ -411,13 +413,15 @@ module top_supply_seq
   end
 
   // POWER-ON STATE AND TEST MODE OVERRIDES
-  // The core reset pin opens the switch, isolates and resets the slices at once, because these registers
-  // reset only once the synchronizer has passed the reset on a running clock. They still hold their reset
-  // values when the pin rises, so the release follows the steps. Scan shift must neither switch the slice
-  // rail off nor clamp the slice chains.
+  // The core reset pin opens the switch, isolates and resets the slices and drops the channel enables at
+  // once, because these registers reset only once the synchronizer has passed the reset on a running
+  // clock. They still hold their reset values when the pin rises, so the release follows the steps. Scan
+  // shift must neither switch the slice rail off nor clamp the slice chains.
   assign hp_switch_en = (switch_q && power_on_rst_n) || test_mode;
   assign iso_en = (iso_q || !power_on_rst_n) && !test_mode;
   assign slice_rst_n = slice_rst_q && power_on_rst_n;
+  assign ch_cpl_enable = cpl_enable_q && power_on_rst_n;
+  assign ch_wlk_enable = wlk_enable_q && power_on_rst_n;
   assign power_good = pg_sync;
 
 endmodule

@@ -65,7 +65,7 @@ def cell_libraries(work, netlist=False):
     """Kit cell models. A netlist gets every model file in each threshold flavour."""
     names = sorted(KIT_MODELS.glob("asap7sc7p5t_*_RVT_*.v"))
     if not netlist:
-        return [name for name in names if "_SIMPLE_" in name.name or "_SEQ_" in name.name]
+        return [name for name in names if any(kind in name.name for kind in ("_SIMPLE_", "_SEQ_", "_INVBUF_"))]
 
     # Tap, fill and decap cells have empty models
     names.append(KIT_MODELS / "empty.v")

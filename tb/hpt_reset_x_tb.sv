@@ -228,6 +228,11 @@ module hpt_reset_x_tb;
       $error("power-on: clamped channel outputs cpl_ready %b, mwr_valid %b, wlk_req_ready %b, wlk_rsp_valid %b, all 0 expected",
              ch_cpl_ready, ch_mwr_valid, ch_wlk_req_ready, ch_wlk_rsp_valid);
     end
+    if (ch_cpl_enable !== '0 || ch_wlk_enable !== '0) begin
+      failures++;
+      $error("power-on: channel enables cpl %b, wlk %b with the core reset low, 0 expected", ch_cpl_enable,
+             ch_wlk_enable);
+    end
     for (int i = 0; i < SLICES; i++) begin
       if (slice_rst_n[i] !== 1'b0) begin
         failures++;
@@ -241,6 +246,8 @@ module hpt_reset_x_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  logic [7 * SLICES:0] held;
+
   task automatic apply_reset(bit core, bit ring, bit tap);
     for (int i = 0; i < SLICES; i++) begin
       reset_edges[i] = 0;
@@ -253,9 +260,19 @@ module hpt_reset_x_tb;
     checking = 1'b1;
     #(RESET_HOLD / 2);
     @(negedge core_clk);
+    held = {hp_switch_en, ch_cpl_ready, ch_mwr_valid, ch_wlk_req_ready, ch_wlk_rsp_valid, ch_cpl_enable, ch_wlk_enable,
+            slice_rst_n};
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     trst_n = 1'b1;
+
+    // The pin's release must change nothing that it forces, so those paths need no timing
+    #0.1ns;
+    if ({hp_switch_en, ch_cpl_ready, ch_mwr_valid, ch_wlk_req_ready, ch_wlk_rsp_valid, ch_cpl_enable, ch_wlk_enable,
+         slice_rst_n} !== held) begin
+      failures++;
+      $error("the core reset's release changed the switch, channel enable, clamped channel or slice reset outputs");
+    end
   endtask
 
   task automatic expect_reset_reached_slices(string when);

@@ -37,6 +37,19 @@ def test_reset_fails_when_the_heap_clear_never_reaches_the_memories(tmp_path):
     assert "used words are unknown after the clear" in output
 
 
+def test_reset_fails_when_the_pin_forces_nothing_at_power_on(tmp_path):
+    status, output = run("check_reset_x.py", "--override", CASES / "reset_power_on_unforced", work=tmp_path)
+    assert status == 1
+    assert "power-on: hp_switch_en is x with the core reset low" in output
+    assert "power-on: u_slice_0 reset input is x" in output
+
+
+def test_reset_fails_when_the_release_changes_a_forced_output(tmp_path):
+    status, output = run("check_reset_x.py", "--override", CASES / "reset_release_changes", work=tmp_path)
+    assert status == 1
+    assert "the core reset's release changed" in output
+
+
 # FOUR-STATE POWER CYCLE
 
 def test_power_cycle_passes_on_the_rtl(tmp_path):

@@ -30,7 +30,8 @@ create_power_domain PD_SLICE -supply {primary SS_SLICE} -elements {
 # The clamps are kit AND2 and OR2 cells already instantiated on VDD in the parent
 # (hpt_clamp instances u_clamp_channel_N, u_clamp_spine_N and u_clamp_status_N), so the
 # strategies name those cells and nothing is inserted. Bit k of a clamp group is the k-th
-# bit of the port list below, in the order that hpt_top packs them.
+# bit of the port list below, in the order that hpt_top packs them. The names are those of
+# the flat final netlist, in which each clamp cell keeps its RTL path joined by dots.
 set channel_ports {
   cpl_ready 1 mwr_valid 1 mwr_addr 40 mwr_field 16
   wlk_req_ready 1 wlk_rsp_valid 1 wlk_rsp_hit 1 wlk_rsp_field 16
@@ -52,7 +53,7 @@ proc clamp_cells {slice group branch ports} {
       } else {
         set pin u_slice_$slice/$port\[$i\]
       }
-      lappend pairs [list u_clamp_${group}_$slice/g_bit\[$bit\]/$branch/u_clamp_bit $pin]
+      lappend pairs [list u_clamp_${group}_$slice.g_bit\[$bit\].$branch.u_clamp_bit $pin]
       incr bit
     }
   }
@@ -69,20 +70,40 @@ foreach slice {0 1 2 3 4 5 6 7} {
   lappend high_ports u_slice_$slice/sts_idle u_slice_$slice/sts_wlk_idle
 }
 
+# The isolation enable leaves the sequencer through one instantiated buffer, which keeps its
+# name in every netlist, so the strategies name that buffer's output
+set iso_signal u_iso_enable/Y
+
 # Idle slice status reads as idle; every other output clamps to 0
 set_isolation ISO_SLICE_LOW -domain PD_SLICE -applies_to outputs \
   -clamp_value 0 \
   -isolation_supply_set SS_TOP \
-  -isolation_signal iso_en -isolation_sense high \
+  -isolation_signal $iso_signal -isolation_sense high \
   -location parent \
   -instance $low_cells
 
 set_isolation ISO_SLICE_HIGH -domain PD_SLICE -elements $high_ports \
   -clamp_value 1 \
   -isolation_supply_set SS_TOP \
-  -isolation_signal iso_en -isolation_sense high \
+  -isolation_signal $iso_signal -isolation_sense high \
   -location parent \
   -instance $high_cells
+
+# RETENTION
+# None. The slices keep no state over power-off, since every slice register is reset after
+# power-up.
+
+# EXTERNAL SWITCH
+# A load switch off the die drives VDD_HP. The top turns it on with hp_switch_en and waits
+# for hp_power_good, so the slice supply is on only while both are high.
+add_power_state SS_TOP \
+  -state {ON -supply_expr {power == `{FULL_ON, 0.63, 0.70, 0.77} && ground == `{FULL_ON, 0.0}} -simstate NORMAL}
+
+add_power_state SS_SLICE \
+  -state {ON -supply_expr {power == `{FULL_ON, 0.63, 0.70, 0.77} && ground == `{FULL_ON, 0.0}} \
+    -logic_expr {hp_switch_en == 1 && hp_power_good == 1} -simstate NORMAL} \
+  -state {OFF -supply_expr {power == `{OFF} && ground == `{FULL_ON, 0.0}} \
+    -logic_expr {hp_switch_en == 0} -simstate CORRUPT}
 
 # POWER STATES
 # Both rails run at the same voltage, so no level shifters are needed.

@@ -1,0 +1,3 @@
+upf_version 2.1
+
+set_design_top hpt_top
