@@ -189,7 +189,7 @@ signoff-hpt_top: flow signoff-hpt_slice
 	@mkdir -p $(B)/signoff
 	$(SIGNOFF) run signoff/hpt_top.toml -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_top
 
-signoff: signoff-hpt_slice signoff-hpt_top check check-routed flow-check own-checks check-flat netlist-sims handoff
+signoff: signoff-hpt_slice signoff-hpt_top check check-routed flow-check own-checks ir-budget exceptions check-flat netlist-sims handoff
 
 # The top's bump feed points for the IR analysis, from its routed mesh
 bumps: $(B)/hpt_top/6_final.odb
@@ -239,5 +239,6 @@ clean:
 include scripts/checks.mk
 include scripts/netlist_sims.mk
 include scripts/handoff.mk
+include scripts/exceptions.mk
 include scripts/flat_timing.mk
 include tools/equivalence.mk

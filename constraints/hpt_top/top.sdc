@@ -172,22 +172,44 @@ set_multicycle_path -hold 1 -through $clamp_enables       ;# hold stays at the l
 # takes it, and has no hold check, since it may change at any time.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period      ;# into the core reset synchronizer
 set_false_path -hold -from [get_ports core_rst_n]                                  ;# asynchronous, no hold
+
+# The core reset pin also forces the switch enable, the isolation enable, the channel enables and the slice
+# resets, without a clock. Only its assertion passes that way: when it rises, the sequencer's registers still hold the same
+# values, so nothing behind these gates changes (the reset check asserts it at every release). These
+# paths are not timed.
+set_false_path -from [get_ports core_rst_n] -through [get_pins u_iso_enable/A]     ;# isolation enable
+set_false_path -from [get_ports core_rst_n] -to [get_ports hp_switch_en]           ;# switch enable
+set_false_path -from [get_ports core_rst_n] -to [get_ports {ch_cpl_enable[*] ch_wlk_enable[*]}]  ;# channel enables
+set_false_path -from [get_ports core_rst_n] -to [get_pins {u_slice_*/rst_n}]       ;# slice resets
 set_max_delay -ignore_clock_latency -from [get_ports hp_power_good] $core_period   ;# into its synchronizer
 set_false_path -hold -from [get_ports hp_power_good]                               ;# asynchronous, no hold
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period      ;# into the ring reset synchronizer
-set_false_path -hold -from [get_ports ring_rst_n]                                  ;# asynchronous, no hold
-set_max_delay -ignore_clock_latency -from [get_ports trst_n] $tck_period           ;# TAP reset and its synchronizer
-set_false_path -hold -from [get_ports trst_n]                                      ;# asynchronous, no hold
+
+# The ring and TAP resets are bounded only to their synchronizers and to the TAP registers that trst_n
+# resets directly. With test_mode high, as in shift, both ports also pass around their synchronizers into
+# the data inputs of the ring and TCK registers. A shift takes the scan inputs of those registers, so these
+# paths are left out of the bounds and are not timed.
+set ring_reset_sync [get_cells {u_ring_reset_sync.stage*}]
+set tap_reset_registers [get_cells {u_tck_reset_sync.stage* u_tap.tap_state* u_tap.ir* u_tap.ctrl_run* u_tap.run_blocked*}]
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync $ring_period   ;# into the ring reset synchronizer
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync                             ;# asynchronous, no hold
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] -to $tap_reset_registers $tck_period   ;# TAP reset and its synchronizer
+set_false_path -hold -from [get_ports trst_n] -to $tap_reset_registers                             ;# asynchronous, no hold
 
 # CLOCK CROSSINGS
 # Ring and TAP requests reach the core by a four-phase handshake, and the data is held while the request
-# is up. The request takes at least one period of the receiving clock through its synchronizer, so every
-# crossing path is bounded to one period of the receiving clock and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $ring_period ;# core to ring
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period ;# ring to core
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] $tck_period       ;# core to TAP
-set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk] $core_period      ;# TAP to core
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]                          ;# crossing, no hold
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]                          ;# crossing, no hold
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]                               ;# crossing, no hold
-set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]                               ;# crossing, no hold
+# is up. The request takes at least one period of the receiving clock through its synchronizer, so the
+# paths from the handshake registers and the held data are bounded to one period of the receiving clock
+# and have no hold check. The bounds start at those registers only, so that any other path between the
+# clocks is timed as a synchronous path and shows up in the reports.
+set ring_requests [get_cells {u_ring_*.ring_req* u_ring_*.request_header* u_ring_*.request_write* u_ring_*.request_data*}]
+set ring_responses [get_cells {u_ring_*.core_ack* u_ring_*.core_ready* u_ring_*.core_rsp_data* u_ring_*.core_rsp_error*}]
+set bist_status [get_cells {u_mbist.accepted_q* u_mbist.done_q* u_mbist.fail_q*}]     ;# held while done is high
+set bist_run [get_cells {u_tap.ctrl_run* u_tap.run_blocked*}]                           ;# run request into the core
+set_max_delay -ignore_clock_latency -from $ring_responses -to [get_clocks ring_clk] $ring_period ;# core to ring
+set_max_delay -ignore_clock_latency -from $ring_requests -to [get_clocks core_clk] $core_period  ;# ring to core
+set_max_delay -ignore_clock_latency -from $bist_status -to [get_clocks tck] $tck_period          ;# core to TAP
+set_max_delay -ignore_clock_latency -from $bist_run -to [get_clocks core_clk] $core_period       ;# TAP to core
+set_false_path -hold -from $ring_responses -to [get_clocks ring_clk]                            ;# crossing, no hold
+set_false_path -hold -from $ring_requests -to [get_clocks core_clk]                             ;# crossing, no hold
+set_false_path -hold -from $bist_status -to [get_clocks tck]                                    ;# crossing, no hold
+set_false_path -hold -from $bist_run -to [get_clocks core_clk]                                  ;# crossing, no hold
