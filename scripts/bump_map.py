@@ -43,12 +43,17 @@ def straps_under(net, x, y):
             if abs(sx - x) <= half and y1 < y + half and y2 > y - half]
 
 
+def coverage(net, x, y):
+    return sum(y2 - y1 for _, y1, y2 in straps_under(net, x, y))
+
+
 # BUMPS
-# A uniform array centred on the die, supply and ground alternating like a chequerboard. A supply bump
-# takes the supply whose straps it covers, VDD_HP over the slices and VDD over the spine and the west
-# column.
-columns = int(die[2] // args.pitch)
-rows = int(die[3] // args.pitch)
+# A uniform array centred on the die, with as many columns and rows as keep every pad inside it, supply
+# and ground alternating like a chequerboard. A supply bump takes the supply whose straps it covers,
+# VDD_HP over the slices and VDD over the spine and the west column. The array reaches within half a pad
+# of the west edge, so the west column's memories have bumps over them.
+columns = int((die[2] - args.pad) // args.pitch) + 1
+rows = int((die[3] - args.pad) // args.pitch) + 1
 x0 = die[2] / 2.0 - (columns - 1) * args.pitch / 2.0
 y0 = die[3] / 2.0 - (rows - 1) * args.pitch / 2.0
 sources = defaultdict(list)
@@ -57,10 +62,17 @@ for column in range(columns):
     for row in range(rows):
         x = x0 + column * args.pitch
         y = y0 + row * args.pitch
-        if (column + row) % 2:
+        # The column over the west column alone, and the spine row east of it, have the opposite phase.
+        # The west column's supply bumps then stand at rows 1 and 3 beside the heap's level-7 register
+        # files, which draw most of its current, and its ground bump in the spine has a supply bump next
+        # to it.
+        west_only = not any(straps_under("VDD_HP", x, y0 + other * args.pitch) for other in range(rows))
+        spine_row = sum(coverage("VDD", x0 + other * args.pitch, y) - coverage("VDD_HP", x0 + other * args.pitch, y)
+                        for other in range(columns)) > 0
+        if (column + row + (west_only or spine_row)) % 2:
             net = "VSS"
         else:
-            covered = {name: sum(y2 - y1 for _, y1, y2 in straps_under(name, x, y)) for name in ("VDD", "VDD_HP")}
+            covered = {name: coverage(name, x, y) for name in ("VDD", "VDD_HP")}
             net = max(covered, key=covered.get)
         pieces = straps_under(net, x, y)
         if not pieces:

@@ -66,3 +66,9 @@ test-checks:
 check-routed: $(B)/hpt_slice/6_final.odb $(B)/hpt_top/6_final.odb
 	python3 scripts/check_layout.py hpt_slice --build $(B) --def $(B)/hpt_slice/6_final.def; slice=$$?; \
 	python3 scripts/check_layout.py hpt_top --build $(B) --def $(B)/hpt_top/6_final.def && test $$slice -eq 0
+
+# IR BUDGET
+# Each rail's drop over both levels from their whole sign-off runs, at 1.25 times peak, against 3%
+.PHONY: ir-budget
+ir-budget:
+	python3 scripts/ir_budget.py $(B)/signoff/hpt_slice/report.json $(B)/signoff/hpt_top/report.json

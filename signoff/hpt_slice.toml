@@ -1,10 +1,14 @@
 include = "signoff/hpt_slice.limits.toml"
 design = "designs/hpt_slice.json"
 
+# The build area; an experiment's own with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/hpt_slice/1_synth.v"
-def = "build/hpt_slice/6_final.def"
-gds = "build/hpt_slice/6_final.gds"
+synth = "$build/hpt_slice/1_synth.v"
+def = "$build/hpt_slice/6_final.def"
+gds = "$build/hpt_slice/6_final.gds"
 
 # POWER
 # The workload run prints the window of full completion load across the epoch tick

@@ -2,10 +2,14 @@
 include = ["signoff/hpt_top.limits.toml", "signoff/hpt_top.bumps.toml"]
 design = "design.json"
 
+# The build area; an experiment's own with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/hpt_top/1_synth.v"
-def = "build/hpt_top/6_final.def"
-gds = "build/hpt_top/6_final.gds"
+synth = "$build/hpt_top/1_synth.v"
+def = "$build/hpt_top/6_final.def"
+gds = "$build/hpt_top/6_final.gds"
 
 # POWER
 # The workload run prints the window of full completion load across the epoch tick
@@ -31,9 +35,9 @@ sdc = ["constraints/hpt_top/mbist.sdc"]
 
 [[macro]]
 name = "hpt_slice"
-lef = "build/hpt_slice/views/hpt_slice.lef"
-gds = "build/hpt_slice/6_final.gds"
-lib = { slow = "build/hpt_slice/views/hpt_slice_slow.lib", typical = "build/hpt_slice/views/hpt_slice_typical.lib", fast = "build/hpt_slice/views/hpt_slice_fast.lib" }
+lef = "$build/hpt_slice/views/hpt_slice.lef"
+gds = "$build/hpt_slice/6_final.gds"
+lib = { slow = "$build/hpt_slice/views/hpt_slice_slow.lib", typical = "$build/hpt_slice/views/hpt_slice_typical.lib", fast = "$build/hpt_slice/views/hpt_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -63,6 +67,12 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage"]
 reason = "core reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_slice_*.rst_n", "u_merge_*.head_entry", "u_merge_*.head_valid", "u_merge_*.spare_entry", "u_merge_*.spare_valid", "u_regs.drained_q", "u_regs.idle_q", "u_regs.slice_event", "u_regs.wlk_idle_q", "u_mbist.done_q", "u_mbist.fail_q", "u_supply_seq.drained_q", "u_supply_seq.idle_q", "u_supply_seq.wlk_idle_q", "u_ring_top.core_rsp_data"]
+reason = "the core reset pin forces isolation on and the slice resets low without a clock; a register behind a clamp may take the change at any point, and the synchronized core reset clears it 2 to 3 cycles later; at the pin's release the sequencer's registers still hold isolation on and the slices in reset, so nothing behind the pin changes then"
 
 [[crossing]]
 scheme = "reset"

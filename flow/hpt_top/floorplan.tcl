@@ -90,6 +90,21 @@ foreach name $stack {
   set y [expr {$y - $regfile_gap}]
 }
 
+# The banks' read and write buses run north and south along the stack's pin edge, so cells keep clear
+# of a strip beside it for their wires
+set stack_boxes {}
+foreach name $stack {
+  set box [[$block findInst $name] getBBox]
+  lappend stack_boxes [lmap value [list [$box xMax] [$box yMin] [$box yMax]] {microns $value}]
+}
+set stack_east [tcl::mathfunc::max {*}[lmap box $stack_boxes {lindex $box 0}]]
+set stack_bottom [tcl::mathfunc::min {*}[lmap box $stack_boxes {lindex $box 1}]]
+set stack_top [tcl::mathfunc::max {*}[lmap box $stack_boxes {lindex $box 2}]]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set end_cap_width [microns [[[ord::get_db] findMaster $tap_cell] getWidth]]
+set channel_west [expr {$stack_east + $macro_halo_x + $end_cap_width + 2 * $site_width}]
+create_blockage -region [list $channel_west $stack_bottom [expr {$channel_west + $regfile_pin_channel}] $stack_top]
+
 # CHANNELS
 # Soft blockages keep the placer's logic out of the channels; repeaters may still be legalized there
 for {set column 0} {$column < 3} {incr column} {
@@ -98,5 +113,9 @@ for {set column 0} {$column < 3} {incr column} {
     create_blockage -soft -region [list $x $y [expr {$x + $channel_width}] [expr {$y + $slice_height}]]
   }
 }
+
+# ISOLATION ENABLE
+# The power intent names this buffer's output, so repair may not remove or replace it
+set_dont_touch [get_cells u_iso_enable]
 
 save_stage 2_1_floorplan

@@ -35,7 +35,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins -nets {VDD VS
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins -nets {VDD VSS}
 stripe core M5 $m5_strap -nets {VDD VSS}
 stripe core M6 $m6_strap -nets {VDD VSS}
-stripe core M7 $m7_strap -nets {VDD VSS}
+stripe core M7 $core_m7_strap -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -50,10 +50,17 @@ stripe slices M7 $m7_strap -nets {VDD_HP VSS}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # HEAP REGISTER FILES
-# Their supply pins are M4 bars, which the M5 straps cross
+# Their supply pins are M4 bars. The analysis feeds each bank's current into one point of its bars, so
+# fine M5 to M7 straps cover the whole bank and spread it. No signal crosses the stack, which stands on
+# the die's edge.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $kit_macros \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+stripe regfiles M5 $regfile_m5_strap -nets {VDD VSS}
+stripe regfiles M6 $regfile_m6_strap -nets {VDD VSS}
+stripe regfiles M7 $regfile_m7_strap -nets {VDD VSS}
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 pdngen -reset

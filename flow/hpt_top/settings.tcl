@@ -36,6 +36,7 @@ set macro_halo_y 1.0
 # with a strip of cells west of it, their wires crossed the stack on M6 alone and overflowed there.
 set regfile_stack_x 0.0
 set regfile_gap 2.16
+set regfile_pin_channel 2.5            ;# no cells beside the stack's pin edge, where its buses run
 
 # PINS
 # Channel ports stand on the die edge over the matching pin of their slice. The rest stand on the west
@@ -64,8 +65,12 @@ set rail_width 0.018
 set m5_strap {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 set m7_strap {width 0.544 spacing 0.544 pitch 5.400 offset 1.000}
-set mesh_width 1.600
-set mesh_pitch 10.800                 ;# one supply and one ground strap in each pitch, on M8 and M9
+set core_m7_strap {width 0.544 spacing 0.544 pitch 2.176 offset 1.000}    ;# M7 is nearly free of signals here
+set regfile_m5_strap {width 0.120 spacing 0.072 pitch 1.080 offset 0.300}
+set regfile_m6_strap {width 0.288 spacing 0.096 pitch 1.080 offset 0.300}
+set regfile_m7_strap {width 0.544 spacing 0.544 pitch 2.176 offset 0.300}
+set mesh_width 2.000                  ;# the widest strap that M8 and M9 allow
+set mesh_pitch 6.000                  ;# one supply and one ground strap in each pitch, 1 um apart
 set mesh_gap 2.000                    ;# between VDD and VDD_HP pieces on one track
 set slice_strap_clearance 0.5         ;# top straps on M5 to M7 keep this far from a slice edge
 
