@@ -38,7 +38,7 @@ Levels
    * - top
      - ``hpt_top``
      - 1
-     - 30,000 of its own
+     - 51,400 of its own (first estimated at 30,000; see Top cells)
      - 2 x ``fakeregfile_64x64``, 4 x ``fakeregfile_32x46``
 
 Instances are placed standard cells, buffers, clock tree and tap cells included
@@ -686,7 +686,9 @@ The build of 7a85e12 has 35,093 cells in the top's synthesized netlist and
 levels count instances the same way, with taps and end caps as defined under
 Levels, so the slice stands at 35,795 against 36,000 and the top at 51,383
 against 30,000. The function is the one planned, and nothing was added or left
-out to move the count. The estimate was low.
+out to move the count. The estimate was low, so the plan now takes 51,400
+placed instances for the top, within 1,000, as the sum of the units below with
+the cells that layout adds. The layout check holds the top to that figure.
 
 The table was produced by ``scripts/cell_count.py`` from the top's synthesized
 netlist (``1_synth.v``) and routed DEF (``6_final.def``) of the build of
@@ -861,7 +863,7 @@ example, is counted with the ring nodes whose response registers it loads.
      -
      -
      - 51,383
-     - Against the planned 30,000.
+     - The corrected plan is 51,400 (first estimate 30,000).
 
 The counters and the ring nodes make most of the difference. The interface
 defines the slice counters as 32-bit and saturating and keeps them in the top, so

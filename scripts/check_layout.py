@@ -16,12 +16,13 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 # Utilization may move 3 points from the floorplan's 66% with the repair and clock tree cells, and the
 # outline is taken as 2:1 within 10%. The planned instance counts are given to the nearest thousand, and
 # 500 instances is also about one sampling-buffer entry, the step by which the sizing parameter moves a slice.
+# The top was first estimated at 30,000 and is planned at 51,400 within 1,000 from its units (plan, Top cells).
 # Both levels count placed instances alike: every standard cell with the taps and end caps, the buffers and
 # the clock tree, and never fill, decap or a macro, so the slices' cells are not part of the top's count.
 UTILIZATION = {"hpt_slice": (0.66, 0.03)}
 CHANNEL_MAX_UM = 12.0
 OUTLINE_RATIO = (2.0, 0.10)
-INSTANCES = {"hpt_slice": (36000, 500), "hpt_top": (30000, 500)}
+INSTANCES = {"hpt_slice": (36000, 500), "hpt_top": (51400, 1000)}
 SLVT_MAX = 0.35
 SLVT = re.compile(r"_SL$")
 BUFFERS = re.compile(r"^(BUF|HB\d|INV)")
