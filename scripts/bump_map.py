@@ -69,7 +69,11 @@ for column in range(columns):
         west_only = not any(straps_under("VDD_HP", x, y0 + other * args.pitch) for other in range(rows))
         spine_row = sum(coverage("VDD", x0 + other * args.pitch, y) - coverage("VDD_HP", x0 + other * args.pitch, y)
                         for other in range(columns)) > 0
-        if (column + row + (west_only or spine_row)) % 2:
+        # The slice column next to it grounds rows 1 and 3 as well, since those banks return their
+        # current on VSS, and the slices there have supply bumps to spare
+        beside_west = column > 0 and not any(straps_under("VDD_HP", x - args.pitch, y0 + other * args.pitch)
+                                             for other in range(rows))
+        if (column + row + (west_only or spine_row)) % 2 or (beside_west and row % 2 and not spine_row):
             net = "VSS"
         else:
             covered = {name: coverage(name, x, y) for name in ("VDD", "VDD_HP")}
