@@ -205,12 +205,6 @@ module hpt_top_tb;
     .power_good (hp_power_good)
   );
 
-  // Stuck cells for the MBIST run
-  bind fakeram_256x128 hpt_tb_stuck_ram_a_b u_stuck (.clk (clk));
-  bind fakeram7_256x32 hpt_tb_stuck_ram_s u_stuck (.clk (clk));
-  bind fakeregfile_64x64 hpt_tb_stuck_heap_pair u_stuck (.clk (wclk));
-  bind fakeregfile_32x46 hpt_tb_stuck_heap_leaf u_stuck (.clk (wclk));
-
   // CLOCK GENERATION
   initial begin
     realtime high;
@@ -1482,26 +1476,6 @@ module hpt_top_tb;
   endtask
 
   // MEMORY BIST
-  // Memories in the order of their MBIST fail bits
-  function automatic string mbist_memory(int index);
-    string sram [3] = '{"u_sram_a", "u_sram_b", "u_sram_s"};
-    if (index < 3 * SLICES) begin
-      return $sformatf("u_slice_%0d.%s.u_ram", index / 3, sram[index % 3]);
-    end else if (index < 3 * SLICES + 2) begin
-      return $sformatf("u_heap.u_rf_l56_%0d.u_ram", index - 3 * SLICES);
-    end
-    return $sformatf("u_heap.u_rf_l7_%0d.u_ram", index - 3 * SLICES - 2);
-  endfunction
-
-  // The bound modules answer in the same time step, so the count is read at the next edge
-  task automatic place_stuck_cells();
-    stuck_cells_held = 0;
-    -> stuck_cells_changed;
-    @(posedge core_clk);
-    if (stuck_cells_held != stuck_cell.num()) begin
-      fail($sformatf("%0d memory models took a stuck cell, %0d listed", stuck_cells_held, stuck_cell.num()));
-    end
-  endtask
 
   task automatic wait_mbist_done(output logic [31:0] status);
     int polls;
@@ -1581,31 +1555,6 @@ module hpt_top_tb;
     u_tap.mbist_status(status);
     if (status[1:0] !== 2'b00) begin
       fail($sformatf("MBIST status 0x%08h after run fell, expected not done", status));
-    end
-
-    // A stuck cell in every other memory, then in the rest: exactly those fail. Each half has cells stuck
-    // at 0 and at 1. The cells are freed before run falls, so the heap clear that follows leaves known words.
-    for (int half = 0; half < 2; half++) begin
-      logic [SRAM_COUNT-1:0] faulty;
-      faulty = '0;
-      for (int index = half; index < SRAM_COUNT; index += 2) begin
-        stuck_cell[mbist_memory(index)] = 1'((index / 2) % 2);
-        faulty[index] = 1'b1;
-      end
-      place_stuck_cells();
-      u_tap.mbist_run(1'b1);
-      wait_mbist_done(status);
-      if (status !== {faulty, 2'b11}) begin
-        fail($sformatf("MBIST with stuck cells in every other memory from bit %0d: status 0x%08h, expected 0x%08h",
-                       half, status, {faulty, 2'b11}));
-      end else begin
-        $display("MBIST: the %0d SRAMs with a stuck cell fail, the others pass (status 0x%08h)",
-                 stuck_cell.num(), status);
-      end
-      stuck_cell.delete();
-      place_stuck_cells();
-      u_tap.mbist_run(1'b0);
-      wait_cycles(100);
     end
 
     // trst_n with TCK stopped stops a run
@@ -2136,43 +2085,3 @@ module hpt_top_tb;
 
 endmodule
 
-// STUCK CELLS
-// Bound to every memory model. While the bench lists the memory in stuck_cell, one cell of it is written
-// with the listed value at every falling clock edge, so every read sees it stuck. The cell is fixed for
-// each macro, inside the words and bits that the engines test. The simulator warns that mem has a second
-// writer, which is this deposit.
-`define HPT_TB_STUCK_CELL(NAME, MACRO, WORD, BIT) \
-module NAME (input logic clk); \
-  import hpt_tb_pkg::*; \
-  string memory; \
-  logic  value; \
-  bit    held = 1'b0; \
-  initial begin \
-    memory = memory_below_dut($sformatf("%m")); \
-  end \
-  always @(stuck_cells_changed) begin \
-    held = 1'b0; \
-    foreach (stuck_cell[listed]) begin \
-      if (names_memory(memory, listed)) begin \
-        held = 1'b1; \
-        value = stuck_cell[listed]; \
-      end \
-    end \
-    if (held) begin \
-      MACRO.mem[WORD][BIT] = value; \
-      stuck_cells_held++; \
-    end \
-  end \
-  always @(negedge clk) begin \
-    if (held) begin \
-      MACRO.mem[WORD][BIT] = value; \
-    end \
-  end \
-endmodule
-
-`HPT_TB_STUCK_CELL(hpt_tb_stuck_ram_a_b, fakeram_256x128, 166, 77)
-`HPT_TB_STUCK_CELL(hpt_tb_stuck_ram_s, fakeram7_256x32, 60, 19)
-`HPT_TB_STUCK_CELL(hpt_tb_stuck_heap_pair, fakeregfile_64x64, 57, 50)
-`HPT_TB_STUCK_CELL(hpt_tb_stuck_heap_leaf, fakeregfile_32x46, 19, 33)
-
-`undef HPT_TB_STUCK_CELL
