@@ -20,6 +20,7 @@ parser.add_argument("--slices", default=r"u_slice_\d+", help="instance names of 
 parser.add_argument("--slice-rtl", default=ROOT / "rtl" / "hpt_slice.sv", help="source of the slice's port directions")
 parser.add_argument("--iso-register", default=r"u_supply_seq[./]iso_q\b", help="name of the sequencer's isolation flop")
 parser.add_argument("--test-mode", default="test_mode", help="port that must open every clamp")
+parser.add_argument("--core-reset", help="reset port that must close every clamp while low, without a clock")
 parser.add_argument("--liberty", nargs="*", help="Liberty files of the cells; default the kit's typical ones")
 parser.add_argument("--def", dest="def_file", help="placed DEF of hpt_top, for the clamps' placement")
 parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the slice's size; the kit's cells are read")
@@ -135,6 +136,7 @@ def cone(bit, leaves, seen):
 
 iso_register = re.compile(args.iso_register)
 test_mode = ("port", args.test_mode)
+core_reset = ("port", args.core_reset) if args.core_reset else None
 
 
 def check_enable(clamp, cell, enable_pin, enable_bit):
@@ -145,7 +147,7 @@ def check_enable(clamp, cell, enable_pin, enable_bit):
         violation(f"{clamp}: enable not traced ({error})")
         return
     registers = [leaf for leaf in leaves if iso_register.search(leaf[0])]
-    others = [leaf for leaf in leaves if leaf not in registers and leaf != test_mode]
+    others = [leaf for leaf in leaves if leaf not in registers and leaf not in (test_mode, core_reset)]
     if len(registers) != 1 or others:
         names = ", ".join(sorted(f"{name}/{pin}" for name, pin in leaves))
         violation(f"{clamp}: enable {enable_pin} depends on {names or 'constants only'}, not on iso_en alone")
@@ -153,15 +155,23 @@ def check_enable(clamp, cell, enable_pin, enable_bit):
     if test_mode not in leaves:
         violation(f"{clamp}: enable {enable_pin} ignores {args.test_mode}")
         return
+    if core_reset and core_reset not in leaves:
+        violation(f"{clamp}: enable {enable_pin} ignores {args.core_reset}")
+        return
 
-    # AND clamps pass with the enable high, OR clamps with it low
+    # AND clamps pass with the enable high, OR clamps with it low. The reset pin low isolates outside test mode.
     passing = cell.startswith("AND")
-    for isolate, testing in itertools.product((False, True), repeat=2):
-        value = function({registers[0]: isolate, test_mode: testing})
-        wanted = passing if (testing or not isolate) else not passing
+    for isolate, testing, released in itertools.product((False, True), repeat=3):
+        if not core_reset and not released:
+            continue
+        values = {registers[0]: isolate, test_mode: testing}
+        if core_reset:
+            values[core_reset] = released
+        value = function(values)
+        wanted = passing if (testing or (not isolate and released)) else not passing
         if value != wanted:
-            violation(f"{clamp}: enable {enable_pin} is {int(value)} with iso_q {int(isolate)} and "
-                      f"{args.test_mode} {int(testing)}")
+            violation(f"{clamp}: enable {enable_pin} is {int(value)} with iso_q {int(isolate)}, "
+                      f"{args.test_mode} {int(testing)}" + (f" and {args.core_reset} {int(released)}" if core_reset else ""))
             return
 
 

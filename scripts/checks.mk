@@ -25,7 +25,7 @@ CLAMP_LEF ?= $(B)/hpt_slice/views/hpt_slice.lef
 $(B)/%/6_final.def: $(B)/%/6_final.odb ;
 
 check-clamps: $(CLAMP_NETLIST) $(CLAMP_DEF) $(CLAMP_LEF)
-	python3 scripts/check_clamps.py $(CLAMP_NETLIST) --def $(CLAMP_DEF) --lef $(CLAMP_LEF)
+	python3 scripts/check_clamps.py $(CLAMP_NETLIST) --def $(CLAMP_DEF) --lef $(CLAMP_LEF) --core-reset core_rst_n
 
 # SCAN SHIFT
 # Each level's chains are traced on its final layout into a chain description and a list of netlist sources,

@@ -110,6 +110,12 @@ def test_clamp_trace_fails_on_an_enable_that_test_mode_does_not_open():
     assert "enable B ignores test_mode" in output
 
 
+def test_clamp_trace_fails_on_an_enable_that_the_core_reset_does_not_close():
+    status, output = trace("good.v", "--core-reset", "core_rst_n")
+    assert status == 1
+    assert "ignores core_rst_n" in output
+
+
 def test_clamp_placement_passes_outside_the_slices():
     status, output = trace("good.v", "--def", CASES / "clamp_trace" / "placed.def", "--lef",
                            CASES / "clamp_trace" / "hpt_slice.lef")
