@@ -7,7 +7,9 @@ from pathlib import Path
 
 import simulation
 
-parser = argparse.ArgumentParser(description="MBIST of hpt_top through the TAP: every SRAM must finish and pass.")
+parser = argparse.ArgumentParser(
+    description="MBIST of hpt_top through the TAP: every SRAM must finish and pass, and then report exactly the four "
+                "memories (one of each kind) that the bench gives a stuck cell.")
 parser.add_argument("--files", help="list of the netlist's sources (top and slice), one a line; default the RTL")
 parser.add_argument("--override", help="folder of modules that replace the design sources of the same name")
 parser.add_argument("--work", default=simulation.WORK / "mbist_netlist", help="folder for the run")
@@ -42,7 +44,8 @@ for line in log.splitlines():
     found = re.search(r"MBIST_STATUS 0x([0-9a-fA-FxXzZ]{8}) at cycle", line)
     if found:
         status = found.group(1).lower()
-    if re.match(r"(BENCH FAIL|hp_switch_en rose|test hold at|MBIST_CTRL|every slice|MBIST_STATUS|slice \d|\d+ core cycles)", line):
+    if re.match(r"(BENCH FAIL|hp_switch_en rose|test hold at|MBIST_CTRL|every slice|MBIST_STATUS|MBIST_STUCK_STATUS|"
+                r"slice \d|\d+ core cycles)", line):
         print(line)
 
 if status is None:
@@ -66,6 +69,23 @@ else:
         passed = False
     elif value & 3 == 3:
         print(f"all {len(MEMORIES)} SRAMs done and passing")
+
+# STUCK CELLS
+# The second run must flag the four memories with a stuck cell and no other
+stuck = re.search(r"MBIST_STUCK_STATUS 0x([0-9a-fA-FxXzZ]{8}) expected 0x([0-9a-fA-F]{8})", log)
+if not stuck:
+    print("no MBIST status was read with stuck cells")
+    passed = False
+elif re.search(r"[xz]", stuck.group(1).lower()):
+    print(f"MBIST status with stuck cells 0x{stuck.group(1)} holds unknown bits")
+    passed = False
+else:
+    value, expected = int(stuck.group(1), 16), int(stuck.group(2), 16)
+    flagged = [name for bit, name in enumerate(MEMORIES) if value >> (bit + 2) & 1]
+    wanted = [name for bit, name in enumerate(MEMORIES) if expected >> (bit + 2) & 1]
+    print(f"with stuck cells in {', '.join(wanted)}: flagged {', '.join(flagged) or 'none'}")
+    if value != expected:
+        passed = False
 
 print(f"simulation took {seconds:.0f} s")
 sys.exit(simulation.report("MBIST check", passed, log, work))

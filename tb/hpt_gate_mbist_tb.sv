@@ -135,6 +135,12 @@ module hpt_gate_mbist_tb;
     .scan_out         (scan_out)
   );
 
+  // STUCK CELLS
+  bind fakeram_256x128 hpt_gate_stuck_ram_a_b u_stuck (.clk (clk));
+  bind fakeram7_256x32 hpt_gate_stuck_ram_s u_stuck (.clk (clk));
+  bind fakeregfile_64x64 hpt_gate_stuck_heap_pair u_stuck (.clk (wclk));
+  bind fakeregfile_32x46 hpt_gate_stuck_heap_leaf u_stuck (.clk (wclk));
+
   // SLICE BIST OUTPUTS
   // Read at the slice instances' ports, which a netlist keeps
   wire [SLICES-1:0] slice_done = {dut.u_slice_7.mbist_done, dut.u_slice_6.mbist_done, dut.u_slice_5.mbist_done,
@@ -230,6 +236,46 @@ module hpt_gate_mbist_tb;
     end
   endtask
 
+  // One memory of each kind with a stuck cell: MBIST must report exactly those four
+  task automatic run_mbist_with_stuck_cells();
+    logic [3:0] captured;
+    logic [63:0] data_out;
+    logic [31:0] expected;
+    logic [31:0] status;
+
+    u_tap.mbist_run(1'b0);
+    repeat (200) @(posedge core_clk);
+    stuck_cell["u_slice_0.u_sram_a.u_ram"] = 1'b0;
+    stuck_cell["u_slice_3.u_sram_s.u_ram"] = 1'b1;
+    stuck_cell["u_heap.u_rf_l56_1.u_ram"] = 1'b1;
+    stuck_cell["u_heap.u_rf_l7_2.u_ram"] = 1'b0;
+    expected = 32'b11 | (32'b1 << 2) | (32'b1 << (2 + 3 * 3 + 2)) | (32'b1 << (2 + 3 * SLICES + 1))
+             | (32'b1 << (2 + 3 * SLICES + 2 + 2));
+    stuck_cells_held = 0;
+    -> stuck_cells_changed;
+    @(posedge core_clk);
+    if (stuck_cells_held != stuck_cell.num()) begin
+      fail($sformatf("%0d memory models took a stuck cell, %0d listed", stuck_cells_held, stuck_cell.num()));
+    end
+
+    u_tap.mbist_run(1'b1);
+    run_cycle = cycle;
+    u_tap.instruction(IR_MBIST_STATUS, captured);
+    do begin
+      u_tap.idle(4);
+      u_tap.data(32, '0, data_out);
+      status = data_out[31:0];
+    end while (status[0] !== 1'b1 && cycle - run_cycle < MBIST_LIMIT + DONE_MARGIN);
+    $display("MBIST_STUCK_STATUS 0x%08h expected 0x%08h at cycle %0d", status, expected, cycle);
+    if (status !== expected) begin
+      fail($sformatf("MBIST with four stuck cells: status 0x%08h, expected 0x%08h", status, expected));
+    end
+
+    stuck_cell.delete();
+    -> stuck_cells_changed;
+    u_tap.mbist_run(1'b0);
+  endtask
+
   // STEPS
   initial begin
     $timeformat(-9, 1, " ns", 1);
@@ -247,6 +293,9 @@ module hpt_gate_mbist_tb;
     if (fail_count == 0) begin
       run_mbist();
     end
+    if (fail_count == 0) begin
+      run_mbist_with_stuck_cells();
+    end
 
     $display("%0d core cycles in all", cycle);
     if (fail_count == 0) begin
@@ -258,9 +307,50 @@ module hpt_gate_mbist_tb;
   end
 
   initial begin
-    #40us;
+    #80us;
     $error("MBIST NETLIST FAIL: watchdog at cycle %0d", cycle);
     $finish;
   end
 
 endmodule
+
+// STUCK CELLS
+// Bound to every memory model by the MBIST check. While the check lists the memory in stuck_cell, one cell of it is written
+// with the listed value at every falling clock edge, so every read sees it stuck. The cell is fixed for
+// each macro, inside the words and bits that the engines test. The simulator warns that mem has a second
+// writer, which is this deposit.
+`define HPT_TB_STUCK_CELL(NAME, MACRO, WORD, BIT) \
+module NAME (input logic clk); \
+  import hpt_tb_pkg::*; \
+  string memory; \
+  logic  value; \
+  bit    held = 1'b0; \
+  initial begin \
+    memory = memory_below_dut($sformatf("%m")); \
+  end \
+  always @(stuck_cells_changed) begin \
+    held = 1'b0; \
+    foreach (stuck_cell[listed]) begin \
+      if (names_memory(memory, listed)) begin \
+        held = 1'b1; \
+        value = stuck_cell[listed]; \
+      end \
+    end \
+    if (held) begin \
+      MACRO.mem[WORD][BIT] = value; \
+      stuck_cells_held++; \
+    end \
+  end \
+  always @(negedge clk) begin \
+    if (held) begin \
+      MACRO.mem[WORD][BIT] = value; \
+    end \
+  end \
+endmodule
+
+`HPT_TB_STUCK_CELL(hpt_gate_stuck_ram_a_b, fakeram_256x128, 166, 77)
+`HPT_TB_STUCK_CELL(hpt_gate_stuck_ram_s, fakeram7_256x32, 60, 19)
+`HPT_TB_STUCK_CELL(hpt_gate_stuck_heap_pair, fakeregfile_64x64, 57, 50)
+`HPT_TB_STUCK_CELL(hpt_gate_stuck_heap_leaf, fakeregfile_32x46, 19, 33)
+
+`undef HPT_TB_STUCK_CELL

@@ -655,6 +655,49 @@ package hpt_tb_pkg;
     channel_count[channel].attack_taken = 0;
   endfunction
 
+  // STUCK CELLS
+  // For the own MBIST check: memories named by their instance path below dut, with the value that a cell
+  // of each is stuck at. The modules bound to the memory models there hold the cells and count them.
+  logic stuck_cell [string];
+  int unsigned stuck_cells_held;
+  event stuck_cells_changed;
+
+  function automatic string memory_below_dut(string path);
+    int first;
+    int last;
+    first = 0;
+    last = path.len() - 1;
+    for (int index = 0; index + 4 < path.len(); index++) begin
+      if (path.substr(index, index + 4) == ".dut.") begin
+        first = index + 5;
+        break;
+      end
+    end
+    while (last > first && path.substr(last, last) != ".") begin
+      last--;
+    end
+    return path.substr(first, last - 1);
+  endfunction
+
+  // A gate-level netlist names an instance by its whole path, escaped, and the simulator may prefix it, so
+  // a memory is found by the end of its name
+  function automatic bit names_memory(string path, string memory);
+    string plain;
+    plain = "";
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] != "\\" && path[index] != " ") begin
+        plain = {plain, string'(path[index])};
+      end
+    end
+    if (plain.len() < memory.len()) begin
+      return 1'b0;
+    end
+    if (plain.substr(plain.len() - memory.len(), plain.len() - 1) != memory) begin
+      return 1'b0;
+    end
+    return plain.len() == memory.len() || plain[plain.len() - memory.len() - 1] inside {".", "_"};
+  endfunction
+
   // POWER SWITCH SETTINGS
   int power_rise_cycles;
   int power_fall_cycles;

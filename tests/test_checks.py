@@ -79,6 +79,13 @@ def test_mbist_fails_on_a_stuck_cell(tmp_path):
     assert "u_slice_3 SRAM S fails" in output
 
 
+def test_mbist_fails_when_the_compare_never_fails(tmp_path):
+    status, output = run("check_mbist_netlist.py", "--override", CASES / "mbist_compare_stuck", "--work", tmp_path,
+                         work=tmp_path)
+    assert status == 1
+    assert "flagged u_slice_3 SRAM S, heap fakeregfile_64x64 bank 1" in output
+
+
 # CLAMP TRACE
 
 def trace(netlist, *arguments):
