@@ -27,7 +27,7 @@ args = parser.parse_args()
 RETENTION = ("set_retention", "set_retention_control", "set_retention_elements", "map_retention_cell",
              "use_retention_as_primary")
 CLAMP_KIND = {"AND2": 0, "OR2": 1}
-REPEATER = re.compile(r"^(BUF|INV|HB)\w*$")
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINVDC)\w*$")   # repair also uses the clock inverters
 
 violations = []
 
@@ -471,7 +471,7 @@ def enable_parity(net, signal):
             return None
         seen.add(net)
         cell, net = repeaters[net]
-        inversions += cell.startswith("INV")
+        inversions += cell.startswith(("INV", "CKINV"))
     return inversions % 2
 
 
