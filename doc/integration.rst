@@ -13,8 +13,8 @@ resets, the supply sequence, the rules the channel controller must keep, the por
 budgets, test access and the delivered views. The behaviour at the ports is
 specified in the Fortore-HPT interface specification, and the inside in the
 Fortore-HPT design plan. Figures said to come from the build are those of the
-build of commit 7a85e12 (RTL of 5a5d9b6), whose sign-off runs are recorded in
-the run record Second sign-off runs at both levels.
+build of commit d7865c1, whose sign-off runs are recorded in the run record
+Closure of both levels on one commit.
 
 
 Outline and pins
@@ -27,7 +27,7 @@ heap, the ring ends, the TAP, the MBIST controller and the sequencer. In the
 build the west column is 36.3 um wide, the spine 25.9 um, each edge strip 6.5 um
 and each channel between slices 11.66 um.
 
-Top pins (routed DEF of the build):
+Top pins (the spans that the layout check reads from the routed DEF of the build):
 
 .. list-table::
    :header-rows: 1
@@ -50,33 +50,33 @@ Top pins (routed DEF of the build):
    * - migration port ``mig_*``
      - west
      - M4
-     - y 50.5 to 55.3 um
+     - y 7.9 to 55.3 um
    * - supply control ``hp_switch_en``, ``hp_power_good``
      - west
      - M4
-     - y 60.5 to 60.6 um
+     - y 58.0 to 60.6 um
    * - ``core_clk``, ``core_rst_n``
      - west
      - M4
-     - y 203.0 to 203.1 um
+     - y 202.9 to 205.5 um
    * - ring ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - west
      - M4
-     - y 208.2 to 217.9 um
+     - y 208.2 to 226.6 um
    * - TAP ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - west
      - M4
-     - y 229.4 to 229.7 um
+     - y 229.3 to 234.5 um
    * - scan ``scan_en``, ``test_mode``, ``scan_in[21:0]``, ``scan_out[21:0]``
      - west
      - M4
-     - y 237.2 to 241.5 um
+     - y 237.2 to 258.2 um
    * - supplies VDD, VDD_HP, VSS
      - area
      - M9
-     - mesh straps under the bumps (VDD_HP over the slice rows, VDD over the
-       spine and the west column), fed from a 10 x 5 bump array at a 50 um
-       pitch
+     - mesh straps under the bumps, 2 um wide on a 6 um pitch (VDD_HP over
+       the slice rows, VDD over the spine and the west column), fed from an
+       11 x 5 bump array at a 50 um pitch (9 VDD, 16 VDD_HP and 30 VSS bumps)
 
 Signals of the top use M2 to M7. M8 and M9 carry power only. The bump feed
 points used for the IR analysis are generated from the routed mesh and stand
@@ -208,16 +208,16 @@ Reset requirements:
   ring transport only.
 - ``trst_n`` resets the TAP at once. Release it with ``tck`` stopped.
 
-Reset of the supply controls. ``core_rst_n`` low drives ``hp_switch_en`` low,
-``iso_en`` high and every slice reset low asynchronously, combinationally from
-the port, so the switch opens and the slices are clamped and held in reset
-without waiting for a clock. Their release is synchronous. It follows the core
-reset synchronizer, and the sequencer then starts in powering down with the
-switch off. The sequencer's flops stay on the scan chains. In test mode
-``test_mode`` forces ``hp_switch_en`` high and ``iso_en`` low, while the slice
-reset still follows ``core_rst_n``. The build of 7a85e12 predates this
-asynchronous assertion. Its supply controls come from the sequencer's registers
-alone (review finding B7).
+Reset of the supply controls. ``core_rst_n`` low drives ``hp_switch_en``,
+``ch_cpl_enable`` and ``ch_wlk_enable`` low, ``iso_en`` high and every slice
+reset low asynchronously, combinationally from the port, so the switch opens
+and the slices are clamped and held in reset without waiting for a clock. Their
+release is synchronous. It follows the core reset synchronizer, and the
+sequencer then starts in powering down with the switch off. The sequencer's
+flops stay on the scan chains. In test mode ``test_mode`` forces
+``hp_switch_en`` high and ``iso_en`` low, while the slice reset still follows
+``core_rst_n``. The paths from the pin through these gates are not timed,
+because the pin's release changes none of them (the reset check asserts it).
 
 Each reset on its own, in mid-traffic, is specified in the interface
 specification, section Resets.
@@ -307,9 +307,12 @@ cycle and sets SEQ_ERROR bit 0. Dirty metadata is then lost. The full state
 table, test hold and the error cases are in the interface specification,
 section Supply sequencer. The UPF (``upf/hpt_top.upf``) gives the domains
 PD_TOP and PD_SLICE, the clamps as isolation (clamp value 1 for ``sts_idle``
-and ``sts_wlk_idle``, 0 for every other slice output) and the power states
-ALL_ON and SLICES_OFF. Both rails run at the same voltage, so there are no level
-shifters and no retention.
+and ``sts_wlk_idle``, 0 for every other slice output), with the output of the
+instantiated buffer ``u_iso_enable`` as the isolation signal, and the slice
+supply's states, on only while ``hp_switch_en`` and ``hp_power_good`` are both
+high. Both rails run at the same voltage, so there are no level shifters. There
+is no retention, since every slice register is reset after power-up. An own
+check reads the UPF beside the final netlist (``make check-upf``).
 
 
 Channel controller rules
@@ -530,8 +533,10 @@ is recorded.
 Hand-off views
 --------------
 
-``make handoff`` copies each level's views into one folder with a manifest.
-It was not run on the build of 7a85e12. The views below are those of the build.
+``make handoff`` copies each level's views into one folder, after the UPF
+check and a check that each level's LEF pins and Liberty ports match its
+netlist, and writes a manifest naming the commit and the sign-off verdicts. The
+release record gives the manifest of the released build.
 
 .. list-table::
    :header-rows: 1
@@ -545,11 +550,11 @@ It was not run on the build of 7a85e12. The views below are those of the build.
      - routed top with the kit's cells and the slice GDS merged
    * - LEF abstract
      - written with the slow view, pins notched in the obstructions
-     - same rule, not built for the top in the build
+     - same rule
    * - Liberty
      - slow (SS), typical (TT) and fast (FF), one corner a session, from the
        routed database with extracted wires and propagated clocks
-     - same rule, not built for the top in the build
+     - same rule
    * - netlist
      - routed netlist
      - routed netlist, slices as instances
@@ -575,34 +580,20 @@ and fast corners is an estimate.
 Known weaknesses
 ----------------
 
-Every item below is open. The figures are those of the build unless another
-run is named. Findings B6 and B7 are those of the Fortore-HPT design review,
+Every item below is open. The figures are those of the whole sign-off runs on
+the build of d7865c1. Finding B6 is that of the Fortore-HPT design review,
 section Findings of the build.
 
 - Lookups above the line rate hold a power-down in draining (review finding
   B6). The walker starts a drain frame only with no lookup waiting, so a
   controller that presents a lookup in every cycle keeps the slices in draining
   for as long as it does so. Nothing is lost, and rule C8 excludes the case.
-- Top gate-level simulation (pending row ``hpt_top:gatesim``). Every run stops
-  at time 0 on the slice model's own assertions, because the slice reset reads
-  released before the core reset has passed its synchronizer (review finding
-  B7). The asynchronous assertion described under Clocks and resets is the
-  design's answer to it, and the runs have not been repeated with it.
-- Top static IR drop (rows ``hpt_top:ir:drop/VDD``, ``/VSS`` and ``/VDD_HP``).
-  The drop is 7.79% (54.5 mV) on VDD and 5.87% on VSS at the heap register file
-  ``u_heap.u_rf_l7_2`` in the west column, and 1.87% (13.1 mV) on VDD_HP at
-  slice 3, against 1.8%. The slice's own drop is 0.21% against 0.6%.
-- Top mutants (row ``hpt_top:mutants:all``). The bench catches 80.0% (24 of 30)
+- Top static IR drop on VSS (row ``hpt_top:ir:drop/VSS``): 1.82% (12.8 mV) at
+  the heap register file ``u_heap.u_rf_l7_3`` in the west column, against the
+  top's share of 1.8%. Over both levels at 1.25 times peak it is 2.54%, within
+  the 3% of the requirements. VDD is 1.41% and VDD_HP 1.42% at the top.
+- Top mutants (row ``hpt_top:mutants:all``): the bench catches 83.3% (25 of 30)
   against 85%.
-- Top size (row ``layout_hpt_top_instances``). The top has 51,383 placed
-  instances with 8,805 taps and end caps (42,578 without them), against the
-  30,000 planned. The design plan, section Top cells, gives the size unit by
-  unit.
-- Top global route (row ``flow_hpt_top_overflow``, flow on 46e6684). One gcell
-  edge beside slice 0 is one track over its adjusted capacity (21 of 20), and
-  detailed routing ends with no violations.
-- The top has no whole sign-off run on one commit. Its layout checks ran on the
-  build of ef4436d and its bench and timing checks on 7a85e12.
 
 The rows named above are those of the sign-off pending list
 (``signoff/pending``), which holds each figure with the run that measured it.

@@ -1103,8 +1103,7 @@ instruction register and the MBIST run bit, which reset asynchronously on
 passes a two-flop synchronizer of its domain, so it takes effect 2 to 3 cycles
 of that domain's clock after it changes. Every clock gate is enabled while its
 domain's reset is asserted. No port accepts a transfer while the logic behind
-it is in reset or powered off. A reset must be held for at least 4 cycles of
-its domain's running clock.
+it is in reset or powered off. The core reset must be held for at least 8 cycles of the running core clock.
 
 Five sequencer outputs do not wait for the synchronizer. While ``core_rst_n``
 is low, ``hp_switch_en``, ``ch_cpl_enable`` and ``ch_wlk_enable`` are low,

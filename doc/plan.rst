@@ -1032,3 +1032,17 @@ outline is frozen with it:
      - 111.456 um
      - 112.320 um
      - 12,519 um2
+
+Three RTL changes followed the freeze, each with its reason:
+
+- ``top_supply_seq`` and ``hpt_top``: the core reset pin forces the switch
+  enable, the channel enables, the isolation enable and the slice resets
+  without a clock (review finding B7, from the top's gate-level runs).
+- ``hpt_top``: the isolation enable passes one instantiated buffer,
+  ``u_iso_enable``, so that the power intent can name the signal in every
+  netlist (the UPF check of the hand-off).
+- ``top_supply_seq``: the channel enables joined the forced outputs after a
+  gate-level run showed them high for 3 cycles with the switch already open.
+
+The outline is unchanged. Both levels ran their whole sign-off on the build of
+commit d7865c1, as the run record Closure of both levels on one commit gives.
