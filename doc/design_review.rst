@@ -347,12 +347,12 @@ as it then stood. B1 to B5 and B7 were fixed; B6 stays open as its row says.
        was never reset. The gate-level runs of the top stop there at time 0 on
        the slice model's own assertions.
      - medium
-     - The ``core_rst_n`` pin now forces ``hp_switch_en`` low, ``iso_en``
-       high and every slice reset low by gates after the sequencer's
-       registers, with no clock needed. The registers stay scanned and
+     - The ``core_rst_n`` pin now forces ``hp_switch_en`` and both channel
+       enables low, ``iso_en`` high and every slice reset low by gates after
+       the sequencer's registers, with no clock needed. The registers stay scanned and
        synchronous, and they still hold their reset values when the pin
        rises, so the release follows the sequencer's steps. A chip need not
        hold its clock until the reset is in.
      - * reset check, power-on with every clock stopped (failed on the RTL
          of 5a5d9b6, passes now)
-       * sign-off ``gatesim`` at the top
+       * sign-off ``gatesim`` at the top, 20 of 20 on d7865c1

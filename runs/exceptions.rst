@@ -284,6 +284,21 @@ and it must run again once the file and the netlist agree. On the current file
 this script fails as well, with ``top.sdc:180 get_pins u_iso_enable/A matches
 nothing``.
 
+Whole run on d7865c1
+--------------------
+
+With the core reset pin's false paths and the isolation buffer in the netlist,
+the whole sign-off run of the top passed ``exceptions`` (3 of 3 items), with 36
+exceptions and 28,729 excepted endpoints summed over modes and lines, of 71,546
+timed endpoints. ``make exceptions`` on the same build counts 26 path
+exceptions in ``func`` and ``mbist`` (9,012 endpoints summed, 2,267 distinct),
+26 in ``slices_off`` (1,553, 776) and 24 in ``scan_shift`` (9,152, 4,505). The
+rise over the figures above comes from the pin's new paths through the gates
+that it forces: its bound and hold cut now reach 1,522 endpoints in ``func``
+(3 before), and its false paths take 1,493 of them through the isolation
+buffer, 16 channel enables, ``hp_switch_en`` and the 8 slice resets. The per-line reports are
+in ``build/checks/exceptions/hpt_top/``.
+
 Not checked
 -----------
 
