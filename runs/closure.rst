@@ -288,9 +288,11 @@ Failed or unchecked
 -------------------
 
 - The top's whole run printed SIGNOFF FAIL on the ``record`` check alone, as
-  above. The figures were renewed by a run of the checks that make them, not
-  by a second whole run; the ``record`` item was then seen to pass in that run.
-  No whole top run was repeated, because it takes 75 minutes.
+  above. The six figures were written by a ``--record`` run of the checks
+  that make them (size, exceptions and routing passed again in it), and a
+  following ``--only size,record`` run compared ``synth_cells`` and passed. The
+  other recorded figures were not compared again, and no whole top run was
+  repeated, because it takes 75 minutes.
 - VSS at the top: 1.82% against 1.8%, open after the changes in the table.
   Further steps not tried: moving the level-7 banks nearer the ground bumps, or
   a bump plan with more ground sites in the west column at the cost of VDD.

@@ -37,7 +37,11 @@ Sign-off
     OPEN  mutants  fail all: 83.333 % (at least 85), 25 of 30 caught
 
 The ``record`` check compared the run with ``runs/signoff.csv``, which held the
-figures of 7a85e12. @@RECORD@@
+figures of 7a85e12 for four of them (32 exceptions, 21,416 excepted endpoints,
+35,093 synthesized cells and 314,737 um of wire, against 36, 28,729, 36,220 and
+323,101). The ``--record`` run above passed size, exceptions and routing again
+and wrote those figures; a later ``--only size,record`` run passed its compare
+of ``synth_cells``. The whole top run was not repeated.
 
 Own checks
 ----------
