@@ -117,3 +117,9 @@ Misses that remain
 - Top mutants: 83.3% against 85%. The slice BIST compare needs a fault inside a
   memory, which only the own MBIST check places; four other survivors have no
   test.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of b8b5a42 with an empty HOME in about 30
+minutes. The commits after it change records and the recorded figures only.
