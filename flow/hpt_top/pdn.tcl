@@ -82,11 +82,28 @@ set east_edge [tcl::mathfunc::max {*}[lmap box $slice_boxes {lindex $box 2}]]
 set rows_bottom [tcl::mathfunc::min {*}[lmap box $slice_boxes {lindex $box 1}]]
 set rows_top [tcl::mathfunc::max {*}[lmap box $slice_boxes {lindex $box 3}]]
 
+# The register file stack in the west column draws its current from the bumps beside it. Beyond the
+# stack's ends the column holds only a little logic, so there the supply tracks of the listed layers carry
+# ground as well. The end banks' ground current then has twice the mesh on its way to the ground bumps
+# of the first and last bump rows.
+set stack_bottom $die_height
+set stack_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $kit_macros} {
+    set box [$inst getBBox]
+    set stack_bottom [expr {min($stack_bottom, [microns [$box yMin]] - $west_ground_clearance)}]
+    set stack_top [expr {max($stack_top, [microns [$box yMax]] + $west_ground_clearance)}]
+  }
+}
+
 # The supply net of a mesh track at a point of the die, or none. M8 rows carry VDD_HP along each slice
 # row, across its channels, and M9 columns carry it over the slices; the rest of both meshes carries VDD
 # over the spine, the west column and the channels. One M9 column a slice column stays VDD_HP across the
 # spine, so that the eight slices' rails are one net in metal, as the grid check needs.
 proc supply_at {layer x y} {
+  if {$layer in $::west_ground_layers && $x < $::west_edge && ($y < $::stack_bottom || $y > $::stack_top)} {
+    return VSS
+  }
   set in_rows [expr {$y > $::rows_bottom && $y < $::rows_top && !($y > $::low_row_top && $y < $::high_row_bottom)}]
   if {$layer eq "M8" && $in_rows && $x > $::west_edge && $x < $::east_edge} {
     return VDD_HP

@@ -60,7 +60,8 @@ set tap_distance 25.0
 # POWER GRID
 # Rails and M5 to M7 straps under the top's own cells, M7 straps over each slice onto its M6 supply pins,
 # then the M8 and M9 meshes by area: VDD over the spine, the west column and the channels, VDD_HP over
-# the slice rows, VSS everywhere. The M9 straps are the supply pins where the bumps land.
+# the slice rows, VSS everywhere, and VSS on the supply tracks too in the west column beyond the register
+# file stack. The M9 straps are the supply pins where the bumps land.
 set rail_width 0.018
 set m5_strap {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
@@ -72,6 +73,8 @@ set regfile_m7_strap {width 0.544 spacing 0.544 pitch 2.176 offset 0.300}
 set mesh_width 2.000                  ;# the widest strap that M8 and M9 allow
 set mesh_pitch 6.000                  ;# one supply and one ground strap in each pitch, 1 um apart
 set mesh_gap 2.000                    ;# between VDD and VDD_HP pieces on one track
+set west_ground_layers {M8 M9}        ;# supply tracks that carry ground beyond the register file stack
+set west_ground_clearance 2.000       ;# from the stack's ends
 set slice_strap_clearance 0.5         ;# top straps on M5 to M7 keep this far from a slice edge
 
 # SCAN
