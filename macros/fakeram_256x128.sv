@@ -10,6 +10,33 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
 
+  // STUCK CELL
+  // For MBIST tests. A memory that a bench lists by instance path in hpt_tb_pkg::stuck_cell reads one
+  // cell as the listed value from the next stuck_cells_changed, and counts itself in stuck_cells_held.
+  localparam logic [7:0] STUCK_WORD = 8'd166;
+  localparam int STUCK_BIT = 77;
+
+  string path;
+  bit    stuck = 1'b0;
+  logic  stuck_value;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  always @(hpt_tb_pkg::stuck_cells_changed) begin
+    stuck = 1'b0;
+    foreach (hpt_tb_pkg::stuck_cell[listed]) begin
+      if (hpt_tb_pkg::names_memory(path, listed)) begin
+        stuck = 1'b1;
+        stuck_value = hpt_tb_pkg::stuck_cell[listed];
+      end
+    end
+    if (stuck) begin
+      hpt_tb_pkg::stuck_cells_held++;
+    end
+  end
+
   // Read data is undefined after an edge without chip enable, as in the kit's model
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -17,6 +44,9 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+      if (stuck && addr_in == STUCK_WORD) begin
+        rd_out[STUCK_BIT] <= stuck_value;
+      end
     end else begin
       rd_out <= 'x;
     end

@@ -13,6 +13,33 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
 
+  // STUCK CELL
+  // For MBIST tests. A memory that a bench lists by instance path in hpt_tb_pkg::stuck_cell reads one
+  // cell as the listed value from the next stuck_cells_changed, and counts itself in stuck_cells_held.
+  localparam logic [5:0] STUCK_WORD = 6'd57;
+  localparam int STUCK_BIT = 50;
+
+  string path;
+  bit    stuck = 1'b0;
+  logic  stuck_value;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  always @(hpt_tb_pkg::stuck_cells_changed) begin
+    stuck = 1'b0;
+    foreach (hpt_tb_pkg::stuck_cell[listed]) begin
+      if (hpt_tb_pkg::names_memory(path, listed)) begin
+        stuck = 1'b1;
+        stuck_value = hpt_tb_pkg::stuck_cell[listed];
+      end
+    end
+    if (stuck) begin
+      hpt_tb_pkg::stuck_cells_held++;
+    end
+  end
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
@@ -23,6 +50,9 @@ module fakeregfile_64x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+      if (stuck && raddr_in == STUCK_WORD) begin
+        rdata_out[STUCK_BIT] <= stuck_value;
+      end
     end
   end
 

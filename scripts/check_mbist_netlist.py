@@ -25,9 +25,9 @@ MEMORIES += [f"heap fakeregfile_32x46 bank {bank}" for bank in range(4)]
 # SOURCES
 netlist = args.files is not None
 sources = simulation.netlist_sources(args.files) if netlist else simulation.design_sources()
-sources = simulation.with_overrides(sources + simulation.macro_models(), args.override)
+sources = simulation.with_overrides(sources + simulation.macro_models(sources), args.override)
 bench = simulation.ROOT / "tb"
-sources += [bench / name for name in ("hpt_tb_pkg.sv", "hpt_tb_ring.sv", "hpt_tb_tap.sv", "hpt_gate_mbist_tb.sv")]
+sources += [bench / name for name in ("hpt_tb_ring.sv", "hpt_tb_tap.sv", "hpt_gate_mbist_tb.sv")]
 work = Path(args.work)
 libraries = simulation.cell_libraries(work, netlist)
 

@@ -13,7 +13,7 @@ args = parser.parse_args()
 
 netlist = args.files is not None
 sources = simulation.netlist_sources(args.files) if netlist else simulation.design_sources()
-sources = simulation.with_overrides(sources + simulation.macro_models(), args.override)
+sources = simulation.with_overrides(sources + simulation.macro_models(sources), args.override)
 sources.append(simulation.ROOT / "tb" / "hpt_power_x_tb.sv")
 work = Path(args.work)
 libraries = simulation.cell_libraries(work, netlist)

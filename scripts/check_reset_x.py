@@ -13,7 +13,7 @@ args = parser.parse_args()
 
 netlist = args.files is not None
 sources = simulation.netlist_sources(args.files) if netlist else simulation.design_sources()
-sources = simulation.with_overrides(sources + simulation.macro_models(), args.override)
+sources = simulation.with_overrides(sources + simulation.macro_models(sources), args.override)
 sources += [simulation.ROOT / "tb" / "hpt_memory_probe.sv", simulation.ROOT / "tb" / "hpt_reset_x_tb.sv"]
 work = Path(args.work)
 libraries = simulation.cell_libraries(work, netlist)

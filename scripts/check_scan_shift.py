@@ -149,7 +149,7 @@ work.mkdir(parents=True, exist_ok=True)
 bench = work / "hpt_scan_shift_tb.sv"
 bench.write_text("\n".join(lines))
 
-sources += simulation.macro_models()
+sources += simulation.macro_models(sources)
 sources.append(bench)
 libraries = simulation.cell_libraries(work, netlist=True)
 passed, log = simulation.simulate("hpt_scan_shift_tb", sources, libraries, work, marker="SCAN SHIFT PASS")

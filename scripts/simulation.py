@@ -20,8 +20,11 @@ def design_sources(design=ROOT / "design.json"):
     return [ROOT / name for name in files]
 
 
-def macro_models():
-    return sorted((ROOT / "macros").glob("*.sv"))
+def macro_models(sources=()):
+    """The memory models, after the packages that they use where sources lack them. The models read their
+    stuck cells from the bench package, which the simulator needs ahead of them."""
+    packages = [ROOT / "rtl" / "hpt_pkg.sv", ROOT / "tb" / "hpt_tb_pkg.sv"]
+    return [package for package in packages if package not in sources] + sorted((ROOT / "macros").glob("*.sv"))
 
 
 def read_list(path):

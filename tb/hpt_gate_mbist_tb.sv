@@ -135,12 +135,6 @@ module hpt_gate_mbist_tb;
     .scan_out         (scan_out)
   );
 
-  // STUCK CELLS
-  bind fakeram_256x128 hpt_gate_stuck_ram_a_b u_stuck (.clk (clk));
-  bind fakeram7_256x32 hpt_gate_stuck_ram_s u_stuck (.clk (clk));
-  bind fakeregfile_64x64 hpt_gate_stuck_heap_pair u_stuck (.clk (wclk));
-  bind fakeregfile_32x46 hpt_gate_stuck_heap_leaf u_stuck (.clk (wclk));
-
   // SLICE BIST OUTPUTS
   // Read at the slice instances' ports, which a netlist keeps
   wire [SLICES-1:0] slice_done = {dut.u_slice_7.mbist_done, dut.u_slice_6.mbist_done, dut.u_slice_5.mbist_done,
@@ -313,44 +307,3 @@ module hpt_gate_mbist_tb;
   end
 
 endmodule
-
-// STUCK CELLS
-// Bound to every memory model by the MBIST check. While the check lists the memory in stuck_cell, one cell of it is written
-// with the listed value at every falling clock edge, so every read sees it stuck. The cell is fixed for
-// each macro, inside the words and bits that the engines test. The simulator warns that mem has a second
-// writer, which is this deposit.
-`define HPT_TB_STUCK_CELL(NAME, MACRO, WORD, BIT) \
-module NAME (input logic clk); \
-  import hpt_tb_pkg::*; \
-  string memory; \
-  logic  value; \
-  bit    held = 1'b0; \
-  initial begin \
-    memory = memory_below_dut($sformatf("%m")); \
-  end \
-  always @(stuck_cells_changed) begin \
-    held = 1'b0; \
-    foreach (stuck_cell[listed]) begin \
-      if (names_memory(memory, listed)) begin \
-        held = 1'b1; \
-        value = stuck_cell[listed]; \
-      end \
-    end \
-    if (held) begin \
-      MACRO.mem[WORD][BIT] = value; \
-      stuck_cells_held++; \
-    end \
-  end \
-  always @(negedge clk) begin \
-    if (held) begin \
-      MACRO.mem[WORD][BIT] = value; \
-    end \
-  end \
-endmodule
-
-`HPT_TB_STUCK_CELL(hpt_gate_stuck_ram_a_b, fakeram_256x128, 166, 77)
-`HPT_TB_STUCK_CELL(hpt_gate_stuck_ram_s, fakeram7_256x32, 60, 19)
-`HPT_TB_STUCK_CELL(hpt_gate_stuck_heap_pair, fakeregfile_64x64, 57, 50)
-`HPT_TB_STUCK_CELL(hpt_gate_stuck_heap_leaf, fakeregfile_32x46, 19, 33)
-
-`undef HPT_TB_STUCK_CELL

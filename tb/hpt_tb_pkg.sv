@@ -656,46 +656,65 @@ package hpt_tb_pkg;
   endfunction
 
   // STUCK CELLS
-  // For the own MBIST check: memories named by their instance path below dut, with the value that a cell
-  // of each is stuck at. The modules bound to the memory models there hold the cells and count them.
+  // Memories named by the end of their instance path, with the value that one cell of each is stuck at. The
+  // memory models look themselves up here at each stuck_cells_changed and count the cells they took.
   logic stuck_cell [string];
   int unsigned stuck_cells_held;
   event stuck_cells_changed;
 
-  function automatic string memory_below_dut(string path);
+  function automatic int level_start(string text, int last);
     int first;
-    int last;
-    first = 0;
-    last = path.len() - 1;
-    for (int index = 0; index + 4 < path.len(); index++) begin
-      if (path.substr(index, index + 4) == ".dut.") begin
-        first = index + 5;
-        break;
-      end
+    first = last;
+    while (first > 0 && text[first - 1] != ".") begin
+      first--;
     end
-    while (last > first && path.substr(last, last) != ".") begin
-      last--;
-    end
-    return path.substr(first, last - 1);
+    return first;
   endfunction
 
-  // A gate-level netlist names an instance by its whole path, escaped, and the simulator may prefix it, so
-  // a memory is found by the end of its name
+  // A memory is found by the last levels of its instance path. A netlist names an instance by its whole path,
+  // escaped, and a flattened one may prefix each name as well (u_u_sram_a for u_sram_a), so each listed level
+  // must equal the path's level in its place or end it after an underscore.
   function automatic bit names_memory(string path, string memory);
     string plain;
+    string level;
+    string listed;
+    int path_first;
+    int path_last;
+    int memory_first;
+    int memory_last;
+
     plain = "";
     for (int index = 0; index < path.len(); index++) begin
       if (path[index] != "\\" && path[index] != " ") begin
         plain = {plain, string'(path[index])};
       end
     end
-    if (plain.len() < memory.len()) begin
-      return 1'b0;
+
+    path_last = plain.len() - 1;
+    memory_last = memory.len() - 1;
+    while (memory_last >= 0) begin
+      if (path_last < 0) begin
+        return 1'b0;
+      end
+      path_first = level_start(plain, path_last);
+      memory_first = level_start(memory, memory_last);
+      level = plain.substr(path_first, path_last);
+      listed = memory.substr(memory_first, memory_last);
+      if (level != listed) begin
+        if (level.len() <= listed.len() + 1) begin
+          return 1'b0;
+        end
+        if (level.substr(level.len() - listed.len(), level.len() - 1) != listed) begin
+          return 1'b0;
+        end
+        if (level[level.len() - listed.len() - 1] != "_") begin
+          return 1'b0;
+        end
+      end
+      path_last = path_first - 2;
+      memory_last = memory_first - 2;
     end
-    if (plain.substr(plain.len() - memory.len(), plain.len() - 1) != memory) begin
-      return 1'b0;
-    end
-    return plain.len() == memory.len() || plain[plain.len() - memory.len() - 1] inside {".", "_"};
+    return 1'b1;
   endfunction
 
   // POWER SWITCH SETTINGS
