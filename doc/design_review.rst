@@ -114,7 +114,8 @@ buffer per input pin).
        low. MBIST runs there. Leaving it resets the slices, and the heap clears
        after the run.
      - * ``mbist``, refused while off and in tracking, all 30 SRAMs pass in
-         test hold
+         test hold, then a stuck cell in every SRAM and in one of each kind
+         fails exactly those
        * MBIST through the TAP on the final netlists, all 30 SRAMs
          (``make check-mbist-netlist``)
    * - R9

@@ -1476,20 +1476,75 @@ module hpt_top_tb;
   endtask
 
   // MEMORY BIST
+  localparam int MARCH_CYCLES = 2560;       // ten operations on each of 256 words
 
+  // The first poll comes well before a slice engine can finish
   task automatic wait_mbist_done(output logic [31:0] status);
     int polls;
+    longint unsigned started;
+    started = cycle;
     polls = 0;
     do begin
       wait_cycles(1000);
       u_tap.mbist_status(status);
       polls++;
+      if (polls == 1 && status[0] === 1'b1) begin
+        fail($sformatf("MBIST done %0d cycles after the run bit, before a %0d-cycle pass could end (status 0x%08h)",
+                       cycle - started, MARCH_CYCLES, status));
+      end
     end while (!status[0] && polls < 12);
+  endtask
+
+  // Memories in the order of the fail bits
+  function automatic string sram_path(int index);
+    string slice_memories [3] = '{"u_sram_a", "u_sram_b", "u_sram_s"};
+    if (index < 3 * SLICES) begin
+      return $sformatf("u_slice_%0d.%s.u_ram", index / 3, slice_memories[index % 3]);
+    end
+    if (index < 3 * SLICES + 2) begin
+      return $sformatf("u_heap.u_rf_l56_%0d.u_ram", index - 3 * SLICES);
+    end
+    return $sformatf("u_heap.u_rf_l7_%0d.u_ram", index - 3 * SLICES - 2);
+  endfunction
+
+  // Each memory of the mask gets a stuck cell, at 0 for an even fail bit and at 1 for an odd one, and exactly
+  // those memories must fail
+  task automatic mbist_with_stuck_cells(input logic [SRAM_COUNT-1:0] stuck, input string what);
+    logic [31:0] status;
+
+    stuck_cell.delete();
+    for (int index = 0; index < SRAM_COUNT; index++) begin
+      if (stuck[index]) begin
+        stuck_cell[sram_path(index)] = index[0];
+      end
+    end
+    stuck_cells_held = 0;
+    -> stuck_cells_changed;
+    wait_cycles(1);
+    if (stuck_cells_held != stuck_cell.num()) begin
+      fail($sformatf("%s: %0d memory models took a stuck cell, %0d listed", what, stuck_cells_held,
+                     stuck_cell.num()));
+    end
+
+    u_tap.mbist_run(1'b1);
+    wait_mbist_done(status);
+    if (status !== {stuck, 2'b11}) begin
+      fail($sformatf("MBIST with %s: status 0x%08h, expected 0x%08h", what, status, {stuck, 2'b11}));
+    end else begin
+      $display("MBIST with %s: status 0x%08h", what, status);
+    end
+    u_tap.mbist_run(1'b0);
+
+    stuck_cell.delete();
+    stuck_cells_held = 0;
+    -> stuck_cells_changed;
+    wait_cycles(100);
   endtask
 
   task automatic test_mbist();
     logic [31:0] idcode;
     logic [31:0] status;
+    logic [SRAM_COUNT-1:0] one_of_each;
     logic [3:0] captured;
     logic [63:0] data_out;
 
@@ -1556,6 +1611,15 @@ module hpt_top_tb;
     if (status[1:0] !== 2'b00) begin
       fail($sformatf("MBIST status 0x%08h after run fell, expected not done", status));
     end
+
+    // Stuck cells in every memory, then in one memory of each kind
+    mbist_with_stuck_cells('1, "a stuck cell in every SRAM");
+    one_of_each = '0;
+    one_of_each[3 * 2] = 1'b1;                // slice 2 SRAM A
+    one_of_each[3 * 4 + 2] = 1'b1;            // slice 4 SRAM S
+    one_of_each[3 * SLICES] = 1'b1;           // heap 64x64 bank 0
+    one_of_each[3 * SLICES + 5] = 1'b1;       // heap 32x46 bank 3
+    mbist_with_stuck_cells(one_of_each, "one stuck SRAM of each kind");
 
     // trst_n with TCK stopped stops a run
     u_tap.mbist_run(1'b1);
