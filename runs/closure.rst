@@ -2,26 +2,30 @@ Closure of both levels on one commit
 ====================================
 
 We took the top's open misses of the second sign-off (build of 7a85e12) one
-class at a time to their cause, then ran ``make -k signoff THREADS=8
-SIGNOFF_JOBS=6`` with ``build/`` emptied. The flow ran from nothing on 8642186,
-and every sign-off run and own check on d7865c1, whose flow inputs are the
-same (the two commits between them change the bench and the pending list
-only, and the stamps of every layout stage agree). The top's layout of that
-run is byte for byte the trial build on which the IR figures below were first
-measured.
+class at a time to their cause, in two rounds. The first round ended with a
+whole run on d7865c1 that left the top's VSS drop 0.02 points over its limit
+and its mutants at 83.3%. The second round changed the top's M8 and M9 mesh in
+the west column and gave the bench stuck cells in the memory models. Then we
+emptied ``build/`` and ran ``make -k signoff THREADS=8 SIGNOFF_JOBS=8`` on
+f1d74a9. That one command built both levels from RTL to GDS, ran the whole
+sign-off of each level (the top's run whole, not split) and every own check.
+The commits after f1d74a9 hold records, pictures and documents only.
 
 Before and after
 ----------------
 
-Sign-off verdicts of the run: ``SIGNOFF PASS hpt_slice: 29 passed``, and at
-the top ``SIGNOFF FAIL hpt_top: 27 passed; failed: record; open: mutants,
-ir``. The ``record`` check failed because ``runs/signoff.csv`` still held
-figures of 7a85e12 (32 exceptions and 21,416 excepted endpoints against 36 and
-28,729 now, 35,093 synthesized cells against 36,220, 314,740 um of wire
-against 323,100). Those figures moved with the changes recorded here, so they
-were renewed with ``signoff run signoff/hpt_top.toml --only
-size,exceptions,routing,record --record`` on the same build; see Failed or
-unchecked.
+Sign-off verdicts of the whole run on f1d74a9:
+
+::
+
+    SIGNOFF PASS hpt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hpt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The first round's whole run on d7865c1 had printed ``SIGNOFF FAIL hpt_top: 27
+passed; failed: record; open: mutants, ir``. Its ``record`` check found
+figures of 7a85e12 in ``runs/signoff.csv``, which were renewed then with
+``--record`` (Failed or unchecked). On f1d74a9 the check compared all 20 of
+the top's figures with that file and passed.
 
 .. list-table::
    :header-rows: 1
@@ -29,39 +33,58 @@ unchecked.
    * - class
      - 7a85e12 (split runs)
      - d7865c1 (whole run)
+     - f1d74a9 (whole run)
    * - lock
      - fails on the new die-area goals
+     - pass
      - pass
    * - gate-level simulation
      - 0 of 20
      - 20 of 20
+     - 20 of 20
    * - static IR, VDD / VSS / VDD_HP
      - 7.79% / 5.87% / 1.87%
      - 1.41% / 1.82% (open) / 1.42%
+     - 1.42% / 1.71% / 1.42%
    * - IR over both levels at 1.25 times peak (own script, 3%)
      - 9.73% / 7.60% / 2.59%
      - 1.76% / 2.54% / 2.03%
+     - 1.78% / 2.40% / 2.03%
    * - mutants, all / control
      - 80.0% / 70%
      - 83.3% (open) / 70%
+     - 86.7% / 75%
    * - global-route overflow
      - one gcell edge, 21 of 20
+     - none
      - none
    * - exceptions
      - 32, 21,416 excepted endpoints, clock-wide crossing bounds
      - 36, 28,729; bounds from the named registers only
+     - 36, 28,729
    * - top size against plan
      - 51,383 against 30,000 (open)
      - 51,034 against 51,400 within 1,000
+     - 51,034
    * - setup / hold at the top, slow corner
      - +30.0 / +4.1 ps
+     - +30.5 / +10.2 ps
      - +30.5 / +10.2 ps
    * - drc, lvs, crossings, bench, coverage, power
      - pass (drc and lvs on ef4436d)
      - pass, 281 of 1,404 windows; coverage 99.0% lines, 96.0% branches; 290.5 mW
+     - the same
    * - own clamp trace
      - pass
      - pass, with the reset pin in every enable
+     - pass
+   * - ``record``
+     - not run
+     - fail on the figures of 7a85e12
+     - pass, 20 figures
+
+The second round moved only the M8 and M9 mesh of the west column, so the
+top's signal wiring, placement and timing are those of d7865c1, net for net.
 
 
 Power-on state of the sequencer (review B7)
@@ -158,35 +181,51 @@ slice's own sign-off run of the same build):
      - 1.41%
      - 1.82%
      - 1.42%
+   * - the west column's M8 and M9 supply tracks carry ground beyond the
+       register-file stack's ends (second round)
+     - 1.42%
+     - 1.71%
+     - 1.42%
 
-The grids stay in their regions: VDD over the spine, the west column, the edge
-strips and the channels, VDD_HP over the slice rows, VSS everywhere, and the
-bumps keep their 50 um pitch (``scripts/bump_map.py``). VSS stays 0.02 points
-over its limit and is listed as open. Its worst points are the level-7 banks,
-whose ground bumps stand 40 to 60 um away in the one bump column that the west
-column has.
+After the first round VSS stood 0.02 points over its limit at the level-7
+banks, whose ground bumps are 40 to 60 um away in the one bump column over the
+west column. To see which metal held the drop we ran the sign-off IR script of
+d7865c1 again in a scratch folder, each time with one layer group at half its
+resistance. The worst VSS point fell from 12.8 mV by 2.1 mV with M8 halved and
+by 2.1 mV with M9 halved, by 0.3 mV with the M8 to M9 vias, by 1.3 mV with M7
+and its vias, and by 1.7 mV with M1 to M4 and their vias. The ground current of
+the end banks runs north and south on M9 and spreads on M8, so the meshes carry
+most of it.
 
-The run's report lines:
+Beyond the two ends of the stack the west column holds only a little logic, and
+its VDD has bumps on rows 1 and 3 beside the banks. There the supply tracks of
+M8 and M9 now carry VSS as well (``west_ground_layers`` in the top's settings).
+The ground bumps of rows 0 and 4 land on these pieces too, with 688 ground
+feed points against 656. A trial build showed the signal wiring unchanged, net
+for net, and the sign-off IR check on it read VSS 1.65% and VDD 1.42% without
+the slices' current. The whole run with it:
 
 ::
 
-    drop/VDD     1.4079 % (at most 1.8), 9.85 mV at u_heap.u_rf_l56_0.u_ram (4.18, 146.688)
-    drop/VDD_HP  1.42 % (at most 1.8), 9.94 mV at u_slice_0 (92.016, 232.969)
-    drop/VSS     1.8227 % (at most 1.8), 12.8 mV at u_heap.u_rf_l7_3.u_ram (3.04, 72.432)
+    drop/VDD     1.4203 % (at most 1.8), 9.94 mV at u_heap.u_rf_l56_0.u_ram (4.18, 146.688)
+    drop/VDD_HP  1.4204 % (at most 1.8), 9.94 mV at u_slice_0 (92.016, 232.969)
+    drop/VSS     1.7131 % (at most 1.8), 12 mV at u_heap.u_rf_l7_2.u_ram (3.04, 91.392)
 
-    pass VDD: (top VDD 1.408%) x 1.25 = 1.760% (at most 3%)
+    pass VDD: (top VDD 1.420%) x 1.25 = 1.775% (at most 3%)
     pass VDD_HP: (slice VDD 0.202% + top VDD_HP 1.420%) x 1.25 = 2.028% (at most 3%)
-    pass VSS: (slice VSS 0.210% + top VSS 1.823%) x 1.25 = 2.541% (at most 3%)
+    pass VSS: (slice VSS 0.210% + top VSS 1.713%) x 1.25 = 2.404% (at most 3%)
 
 The last three lines are ``scripts/ir_budget.py`` on the two whole runs. Each
-rail meets the requirements' 3% at 1.25 times peak; only the locked split of
-1.8% for the top's VSS is missed. Maps: ``doc/ir_top_vdd.png`` and
-``doc/ir_top_vss.png`` for this run, ``doc/ir_top_vdd_before.png`` and
-``doc/ir_top_vss_before.png`` for 7a85e12, and ``doc/ir_slice_vdd.png`` and
-``doc/ir_slice_vss.png`` for the slice (blue none, red at its 0.6%). VDD_HP has
-one node a slice in the analysis, so its map is the eight values: 9.94, 5.95,
-5.36, 4.07 mV for slices 0 to 3 and 9.47, 5.71, 5.32, 3.99 mV for slices 4
-to 7.
+rail meets the top's 1.8% and the requirements' 3% at 1.25 times peak. The
+grids stay in their regions: VDD over the spine, the west column, the edge
+strips and the channels, VDD_HP over the slice rows, VSS everywhere, and the
+bumps keep their 50 um pitch (``scripts/bump_map.py``). Maps:
+``doc/ir_top_vdd.png`` and ``doc/ir_top_vss.png`` for this run,
+``doc/ir_top_vdd_before.png`` and ``doc/ir_top_vss_before.png`` for 7a85e12,
+and ``doc/ir_slice_vdd.png`` and ``doc/ir_slice_vss.png`` for the slice (blue
+none, red at its 0.6%). VDD_HP has one node a slice in the analysis, so its map
+is the eight values, as in the first round: 9.94, 5.95, 5.36, 4.07 mV for
+slices 0 to 3 and 9.47, 5.71, 5.32, 3.99 mV for slices 4 to 7.
 
 
 Global-route overflow
@@ -227,37 +266,129 @@ taps and end caps counted at both levels.
 Mutants at the top
 ------------------
 
-The bench gained directed tests (a near-tie in the sampling buffer's search
-group, which catches the search-key survivor, and more), and the whole run
-catches 25 of 30 (83.3%). A first version placed stuck cells in the memory
-models from the bench and caught 26, but the ``design`` check rejects a bench
-that reaches inside the design, so that part moved to the own MBIST check.
-Survivors, with what we found for each:
+In the first round the bench gained directed tests (a near-tie in the sampling
+buffer's search group, which catches the search-key survivor, and more), and
+the whole run on d7865c1 caught 25 of 30 (83.3%). A first try at stuck cells
+had the bench reach into the memories, which the ``design`` check rejects.
 
-- ``slice_mbist.sv:117``, the compare stuck at "pass": only a fault inside a
-  memory shows it. The own MBIST check on the final netlists gives one memory of
-  each kind a stuck cell and must see exactly those four flagged; it fails with
-  this mutant (case ``mbist_compare_stuck``).
-- ``top_heap.sv:135``, the insert event without its reset: the register can
-  read 1 only at the first reset edge, and its reader is reset at that edge. The
-  interface asks for at least 8 cycles of reset, so we found no observation.
+In the second round the memory models themselves hold the stuck cells. Each
+model looks its own instance path up in a table of the bench package at every
+change of the table, and one fixed cell of a listed memory then reads as the
+listed value. The bench names memories and values, and never reaches below the
+design's ports. The own MBIST check uses the same models in place of the
+modules it bound into them before. The bench's ``mbist`` run now has two more
+MBIST passes in test hold: with a stuck cell in each of the 30 memories it must
+read every fail bit set (0xffffffff), and with one memory of each kind stuck
+(slice 2 SRAM A, slice 4 SRAM S, heap 64x64 bank 0 and 32x46 bank 3) exactly
+those four (0x84010103). It also checks that MBIST is not done at its first
+poll, 1,000 cycles after the run bit. The run takes 42,941 cycles, against
+32,975 before, and all ten runs together 22.8 s.
+
+The mutants drawn in the whole run are those of d7865c1. The whole run on
+f1d74a9 catches 26 of 30 (86.7%) and 15 of 20 in control logic (75%):
+
+::
+
+    PASS  mutants      all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+                       control: 75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
+
+Newly caught are the slice BIST compare stuck at "pass" (``slice_mbist.sv:117``
+in slice 2) and the engine that never reads (``slice_mbist.sv:54`` in slice
+4). Each was first applied by hand to a scratch copy, then rebuilt from the
+sign-off run's own mutated netlist with the new bench. Only ``test=mbist``
+failed, on the 30-memory pass (0xfffffeff and 0xfffe3fff). The four survivors
+of the draw over all modules, with what we found for each:
+
+- ``top_heap.sv:135``, the insert event without its reset: the first reset edge
+  sets ``clear_active`` and empties the queue, so the event is 0 from the
+  second edge on, and its counter is still in reset at that edge. Only a core
+  reset of a single cycle during an admitted insert would show it, and the
+  interface asks for at least 8 cycles.
 - ``top_mbist.sv:133``, the element order inverted while idle: it reaches only
-  write data and an expected value while the enables are low.
-- ``slice_ctrl.sv:61``, ``bist_start`` reset to 1: the start meets
-  ``bist_en``, which is reset low, and the first real start comes two cycles
-  later.
-- ``hpt_regfile_64x64.sv:24``, the read enable stuck at 1: the extra reads
-  give data that nothing uses.
+  the idle write data and an expected value that nothing compares, since the
+  read and write enables are low.
+- ``slice_ctrl.sv:61``, ``bist_start`` reset to 1: the slice reset is released
+  in the same step of the sequencer that raises test hold, and the top's start
+  comes at least 2 cycles later, so the slice engine's edge detector has
+  reloaded 0 first. Here too only a one-cycle reset would show it.
+- ``hpt_regfile_64x64.sv:24``, the read enable stuck at 1: the heap uses bank
+  1's read data only in the cycle after it read that bank at that address, so
+  the extra reads give data that nothing uses.
 
-These four are our reading of the RTL, not proofs. They stay open in
-``signoff/pending`` with the compare.
+These are our reading of the RTL, not proofs. The sign-off command's analysis
+did not decide them. Among the control survivors, ``slice_mbist.sv:87`` in
+slice 7 stuck as the condition of the address step changes only the engine's
+next state after its finish, so it reads address 0xff on an idle SRAM until
+``mbist_en`` falls; done comes on time and no port, register or memory shows
+it.
 
 
 Worst paths
 -----------
 
-``scripts/worst_paths.py`` over the modes of each whole run. A path that
-several modes share is listed once.
+``scripts/worst_paths.py`` over the modes of the whole runs on f1d74a9, five
+paths of each kind and corner, register suffixes left out. A path that several
+modes share is listed once. Paths and slacks are those of d7865c1, since the
+layout below M8 is the same.
+
+The top:
+
+::
+
+    setup at SS:
+      +30.5 ps  core_clk   ch_mwr_ready[1] -> u_slice_1
+      +35.1 ps  core_clk   ch_mwr_ready[6] -> u_slice_6
+      +35.4 ps  core_clk   ch_mwr_ready[5] -> u_slice_5
+      +36.5 ps  core_clk   ch_mwr_ready[3] -> u_slice_3
+      +37.6 ps  core_clk   ch_mwr_ready[7] -> u_slice_7
+    setup at FF:
+      +215.8 ps  core_clk   ch_mwr_ready[1] -> u_slice_1
+      +218.7 ps  core_clk   ch_mwr_ready[5] -> u_slice_5
+      +221.6 ps  core_clk   ch_mwr_ready[6] -> u_slice_6
+      +223.5 ps  core_clk   ch_mwr_ready[2] -> u_slice_2
+      +226.5 ps  core_clk   ch_mwr_ready[0] -> u_slice_0
+    hold at SS:
+      +21.8 ps  core_clk   u_supply_seq.wlk_enable_q -> u_regs.g_slice[3].count[6][20]
+      +28.9 ps  core_clk   u_regs.g_slice[7].count[0][2] -> u_regs.g_slice[7].count[2][8]
+      +29.3 ps  core_clk   u_regs.g_slice[3].count[5][2] -> u_regs.g_slice[3].count[4][2]
+      +29.7 ps  core_clk   u_regs.g_slice[1].count[0][2] -> u_regs.g_slice[1].count[5][0]
+      +29.7 ps  core_clk   u_regs.g_slice[4].count[5][3] -> u_ring_4.core_rsp_data[29]
+    hold at FF:
+      +10.2 ps  core_clk   u_merge_2.spare_entry[0][4] -> u_merge_2.head_entry[0][0]
+      +10.3 ps  core_clk   u_merge_1.spare_entry[2][10] -> u_merge_1.spare_entry[2][6]
+      +10.5 ps  core_clk   u_supply_seq.wlk_enable_q -> u_regs.g_slice[3].count[6][20]
+      +10.6 ps  core_clk   u_merge_2.spare_entry[0][1] -> u_merge_2.spare_entry[0][0]
+      +10.9 ps  core_clk   u_merge_2.spare_entry[1][2] -> u_merge_2.spare_entry[1][8]
+
+The slice:
+
+::
+
+    setup at SS:
+      +51.9 ps  core_clk   fwd_ready -> u_fwd.count_q[2][5]
+      +56.0 ps  core_clk   mwr_ready -> u_wbq.out_line[39]
+      +56.3 ps  core_clk   fwd_ready -> u_fwd.page_q[1][4]
+      +56.3 ps  core_clk   mwr_ready -> u_wbq.out_line[29]
+      +56.5 ps  core_clk   fwd_ready -> u_fwd.page_q[1][15]
+    setup at FF:
+      +207.7 ps  core_clk   rst_n -> u_wbq.port_ready
+      +207.9 ps  core_clk   rst_n -> u_wbq.out_line[16]
+      +208.3 ps  core_clk   rst_n -> u_wbq.out_line[9]
+      +208.7 ps  core_clk   rst_n -> u_wbq.out_line[13]
+      +208.7 ps  core_clk   rst_n -> u_wbq.out_line[22]
+    hold at SS:
+      +25.9 ps  core_clk   u_sample.threshold_q[8] -> u_sample.count_q[5][2]
+      +32.1 ps  core_clk   u_sample.threshold_q[1] -> u_sample.count_q[8][2]
+      +37.3 ps  core_clk   u_pipe.compare_line[15] -> u_pipe.compare_line[20]
+      +38.1 ps  core_clk   u_pipe.compare_line[31] -> u_scrub.active
+      +38.1 ps  core_clk   u_sample.group_key_q[5][1] -> u_sample.count_q[28][2]
+    hold at FF:
+      +9.1 ps  core_clk   u_sample.threshold_q[8] -> u_sample.count_q[5][2]
+      +11.5 ps  core_clk   u_wbq.shadow_line[3][23] -> u_wbq.shadow_line[3][24]
+      +11.9 ps  core_clk   u_wbq.shadow_line[2][23] -> u_wbq.shadow_line[1][23]
+      +12.8 ps  core_clk   u_sample.changed_q[0] -> u_sample.group_key_q[0][7]
+      +12.9 ps  core_clk   u_wbq.entry_line[6][3] -> u_wbq.entry_line[0][3]
+
 
 Top, setup at SS: five channel ``ch_mwr_ready`` inputs into their slice's
 ``mwr_ready`` pin, +30.5 to +37.6 ps. The input has a 400 ps budget and the
@@ -287,19 +418,16 @@ reads +9.3 ps at FF, so the slice's own margin is what the top sees.
 Failed or unchecked
 -------------------
 
-- The top's whole run printed SIGNOFF FAIL on the ``record`` check alone, as
-  above. The six figures were written by a ``--record`` run of the checks
-  that make them (size, exceptions and routing passed again in it), and a
-  following ``--only size,record`` run compared ``synth_cells`` and passed. The
-  other recorded figures were not compared again, and no whole top run was
-  repeated, because it takes 75 minutes.
-- VSS at the top: 1.82% against 1.8%, open after the changes in the table.
-  Further steps not tried: moving the level-7 banks nearer the ground bumps, or
-  a bump plan with more ground sites in the west column at the cost of VDD.
-- Top mutants: 83.3% against 85%, open as above.
-- The trial builds' VSS and VDD_HP figures before the last two rows of the IR
+- First round: the top's whole run on d7865c1 printed SIGNOFF FAIL on the
+  ``record`` check alone. Six figures were renewed by a ``--record`` run of
+  the checks that make them, and no whole top run was repeated then. The whole
+  run on f1d74a9 compared every figure again and passed.
+- The trial builds' VSS and VDD_HP figures before the last three rows of the IR
   table had no slice current, because the slices' power comes from the
-  slice's own run of the same build; those rows say so.
-- While the top's run went on, ``tb/hpt_tb_pkg.sv`` gained unused declarations
-  for the own MBIST check (f44405b). The top's bench was built before that.
-
+  slice's own run of the same build; those rows say so. The layer-halving
+  runs changed the scratch copy's resistances only and are no sign-off figure.
+- The four survivors of the top's draw over all modules, and the slice 7
+  address-step survivor of the control draw, rest on our reading of the RTL;
+  no proof or test shows them unobservable.
+- DRC at the top ran on 281 of its 1,404 windows, as the sign-off command
+  samples them.
