@@ -356,4 +356,4 @@ as it then stood. B1 to B5 and B7 were fixed; B6 stays open as its row says.
        hold its clock until the reset is in.
      - * reset check, power-on with every clock stopped (failed on the RTL
          of 5a5d9b6, passes now)
-       * sign-off ``gatesim`` at the top, 20 of 20 on d7865c1
+       * sign-off ``gatesim`` at the top, 20 of 20 on d7865c1 and on f1d74a9

@@ -13,7 +13,7 @@ resets, the supply sequence, the rules the channel controller must keep, the por
 budgets, test access and the delivered views. The behaviour at the ports is
 specified in the Fortore-HPT interface specification, and the inside in the
 Fortore-HPT design plan. Figures said to come from the build are those of the
-build of commit d7865c1, whose sign-off runs are recorded in the run record
+build of commit f1d74a9, whose sign-off runs are recorded in the run record
 Closure of both levels on one commit.
 
 
@@ -75,7 +75,8 @@ Top pins (the spans that the layout check reads from the routed DEF of the build
      - area
      - M9
      - mesh straps under the bumps, 2 um wide on a 6 um pitch (VDD_HP over
-       the slice rows, VDD over the spine and the west column), fed from an
+       the slice rows, VDD over the spine and the west column, VSS also on
+       the west column's supply tracks beyond the register files), fed from an
        11 x 5 bump array at a 50 um pitch (9 VDD, 16 VDD_HP and 30 VSS bumps)
 
 Signals of the top use M2 to M7. M8 and M9 carry power only. The bump feed
@@ -581,19 +582,20 @@ Known weaknesses
 ----------------
 
 Every item below is open. The figures are those of the whole sign-off runs on
-the build of d7865c1. Finding B6 is that of the Fortore-HPT design review,
-section Findings of the build.
+the build of f1d74a9, on which both levels are signed off with no listed miss.
+Finding B6 is that of the Fortore-HPT design review, section Findings of the
+build.
 
 - Lookups above the line rate hold a power-down in draining (review finding
   B6). The walker starts a drain frame only with no lookup waiting, so a
   controller that presents a lookup in every cycle keeps the slices in draining
   for as long as it does so. Nothing is lost, and rule C8 excludes the case.
-- Top static IR drop on VSS (row ``hpt_top:ir:drop/VSS``): 1.82% (12.8 mV) at
-  the heap register file ``u_heap.u_rf_l7_3`` in the west column, against the
-  top's share of 1.8%. Over both levels at 1.25 times peak it is 2.54%, within
-  the 3% of the requirements. VDD is 1.41% and VDD_HP 1.42% at the top.
-- Top mutants (row ``hpt_top:mutants:all``): the bench catches 83.3% (25 of 30)
-  against 85%.
-
-The rows named above are those of the sign-off pending list
-(``signoff/pending``), which holds each figure with the run that measured it.
+- Four mutants of the top's draw survive the bench (86.7% caught, against 85%):
+  the heap's insert event and a slice's ``bist_start`` without their reset
+  values, which only a core reset of a single cycle could show (the interface
+  asks for 8), the top BIST engine's element order while idle, and a
+  register-file read enable stuck at 1. We read them as unobservable at the
+  ports, without a proof.
+- The static IR drop of the top's VSS is 1.71% against its 1.8% share, at the
+  level-7 heap register files, where the margin is smallest. A change of the
+  west column's grid or bumps needs a new IR run.

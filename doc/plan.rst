@@ -976,12 +976,18 @@ workload is a completion to every slice in every cycle, with no lookups, across
 an epoch tick, because at full completion rate no read slot is spare.
 
 The top's analysis is fed at the bumps, not over every M9 strap. The bump
-array is 10 by 5 at a 50 um pitch, centred on the die, with supply and ground
+array is 11 by 5 at a 50 um pitch, centred on the die, with supply and ground
 bumps alternating. A supply bump takes the rail under it: VDD_HP over the slice
-rows (17 bumps) and VDD over the spine and the west column (8), with 25 VSS
-bumps. Each 16 um pad feeds the M9 straps of its net under it, at points 2 um
-apart along each strap. ``scripts/bump_map.py`` writes these points from the
-routed mesh into the top's sign-off configuration. The slice is fed over its M6
+rows (16 bumps) and VDD over the spine and the west column (9), with 30 VSS
+bumps. The column over the west column and the spine row take the opposite
+phase, so that VDD bumps stand beside the heap's level-7 register files, and
+the slice column next to the west column grounds rows 1 and 3. Beyond the ends
+of the register-file stack the west column's M8 and M9 supply tracks carry VSS
+too, which doubles the mesh on the end banks' ground path to the bumps of rows
+0 and 4.
+Each 16 um pad feeds the M9 straps of its net under it, at points 2 um apart
+along each strap. ``scripts/bump_map.py`` writes these points from the routed
+mesh into the top's sign-off configuration. The slice is fed over its M6
 supply pins.
 
 Scrub bound
@@ -1044,5 +1050,6 @@ Three RTL changes followed the freeze, each with its reason:
 - ``top_supply_seq``: the channel enables joined the forced outputs after a
   gate-level run showed them high for 3 cycles with the switch already open.
 
-The outline is unchanged. Both levels ran their whole sign-off on the build of
-commit d7865c1, as the run record Closure of both levels on one commit gives.
+The outline is unchanged. Both levels are signed off on the build of commit
+f1d74a9, with no listed miss, as the run records Closure of both levels on one
+commit and Release 1.0 give.
