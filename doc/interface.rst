@@ -521,6 +521,8 @@ Metadata writes
   the slice and none was presented at the last edge. A controller that presents
   completions in every cycle therefore holds back the scrub's write-backs until
   it pauses. The completions themselves are never delayed by the walker.
+- A scrub frame also waits for a frame that no lookup claims. A drain frame
+  takes its turn ahead of a waiting lookup (see `Drain`_).
 
 Lookups
 ~~~~~~~
@@ -534,14 +536,19 @@ re-encodes the line's ECC.
   the order of the requests.
 - **Lookup bound.** With no other lookup ahead, ``wlk_rsp_valid`` is high at
   most 7 cycles after the acceptance edge (edge 0, response in cycle 7 at the
-  latest), whatever completions, scrub or drain frames are in flight. With one
-  lookup ahead the bound is 11 cycles.
+  latest), whatever completions or scrub frames are in flight. With one lookup
+  ahead the bound is 11 cycles.
+- **Lookup bound during a drain.** While ``cfg_drain_req`` is high the bounds
+  are 9 cycles with no lookup ahead and 13 with one ahead, because a drain turn
+  can take one frame ahead of a waiting lookup. A controller that keeps rule C8
+  never meets a drain turn, so for it the bounds of 7 and 11 cycles hold
+  throughout.
 - Hit: the response carries the newest field of the line, from the buffer, the
   victim of the operation ahead or the write-back queue. Miss: the slice holds
   no field newer than the one memory will hold after every metadata write
   accepted up to the response (C2).
 - Without a lookup ahead the design answers within 6 cycles, and within 9 with
-  one ahead.
+  one ahead. During a drain it answers within 8 and 11.
 - A lookup changes no state. It takes a read slot ahead of a waiting completion,
   but two lookup frames never run back to back while a completion waits, so a
   completion is accepted at least once every 4 cycles under any lookup load.
@@ -557,6 +564,17 @@ Drain
 - ``sts_drained`` rises once a pass has ended with no completion written during
   it, no completion held or presented at the last edge, the write-back and
   forward queues empty and no sampling entry waiting to be forwarded.
+- **Drain turn.** A drain frame waits for a frame that no lookup claims, but
+  after 56 lookup frames in a row while a drain frame is requested, the next
+  frame is not offered to a lookup. The walker takes it when it has four free
+  write-back entries and one to spare and no completion is held or presented.
+  A frame that goes to anything but a lookup, and every frame while no drain
+  frame is requested, starts the count again.
+- **Drain bound.** With no completion presented after the drain request, the
+  pass ends within 29,248 cycles of ``cfg_drain_req`` rising, whatever the
+  lookup rate. A power-down from tracking then reaches state off within 30,000
+  cycles of the request, with power-good falling within 48 cycles of
+  ``hp_switch_en``.
 
 Rules assumed of the channel controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -604,11 +622,12 @@ models).
      - presents completions and lookups together at no more than the
        subchannel's line rate of one line per 2.036 cycles, so that at least
        one frame in 56 is left to the walker. Above that rate nothing is lost,
-       but the scrub pass and the drain wait for free frames, and a power-down
-       stays in draining until the rate falls.
+       but the scrub pass waits for free frames, and lookups during a drain meet
+       drain turns.
 
 The protocol models lose a field or hang when C1, C2, C4 or C5 is dropped, so
-each of them is needed. C8 bounds only the time of a scrub pass and a drain.
+each of them is needed. C8 bounds only the time of a scrub pass, and with it
+the lookup latency during a drain.
 
 
 Where requests meet

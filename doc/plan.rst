@@ -1016,6 +1016,97 @@ Other margins
 - Scan: about 2,400 flops a slice chain, 24 us a load at 100 MHz.
 
 
+ECO 1: drain turn
+-----------------
+
+Release 1.0 starts a drain frame only in a frame that no lookup or completion
+claims. A controller that presents a lookup in every cycle therefore holds a
+power-down in draining for as long as it does so (review finding B6), and only
+rule C8 of the interface keeps it from doing that. ECO 1 gives the drain a
+bounded share of the frames whatever the lookup rate. It changes only the issue
+logic of ``slice_pipe``, as a functional ECO on the routed slice of release 1.0.
+
+Rule
+~~~~
+
+- A counter in the issue slot counts the lookup frames issued in a row while
+  the walker requests a drain frame (``scrub_req`` with the drain mode set). Any
+  issue slot that does not go to a lookup, or in which no drain frame is
+  requested, clears it.
+- When the count reaches ``N`` = 56, the next issue slot is not offered to a
+  lookup. The walker takes it if it has its credits and no completion is held
+  or presented, as in release 1.0. Otherwise a completion or nothing takes it.
+  The slot clears the counter either way.
+- The turn is a register set at the issue slot in which the count reaches
+  ``N``, so the issue logic gains one gate on the lookup's valid and no
+  comparator.
+- Completions keep their place ahead of the walker. Outside a drain, and so
+  for the scrub pass, nothing changes.
+
+Choice of N
+~~~~~~~~~~~
+
+- Lookup latency. For any N of 2 or more a turn delays a waiting lookup by
+  exactly one frame (2 cycles), and a lookup meets at most one turn between its
+  acceptance and its answer, also with one lookup ahead. With N = 1 a lookup with
+  one ahead can meet two turns. During a drain the lookup bound of the
+  interface therefore grows by 2 cycles: 9 cycles with no lookup ahead (design
+  8) and 13 with one ahead (design 11). Outside a drain the bounds stay 7 and
+  11.
+- Drain time. Each of the 256 drain frames follows at most N lookup frames, so
+  the pass ends within 256 x (N + 1) x 2 cycles of its start plus the waits for
+  credits, which run in the lookup frames.
+- Rule C8 leaves at least one frame in 56 free. With N = 56 a controller that
+  keeps C8 never meets the turn, so its lookups see exactly the latency and
+  throughput of release 1.0. A smaller N would shorten the worst drain but
+  would throttle a controller at line rate. We take N = 56.
+- Lookup throughput during a drain under a lookup in every cycle: 56 frames of
+  57, which is 0.98 lookups a frame.
+
+Bounds at N = 56
+~~~~~~~~~~~~~~~~
+
+- Drain pass, from ``cfg_drain_req`` to the end of the last drain frame, with a
+  lookup in every cycle and no completion: at most 256 x 57 x 2 = 29,184 cycles,
+  plus at most 64 cycles for the first frame's credits and the pipeline.
+- Power-down from the request (the cycle in which tracking sees tiering
+  cleared) to state off, with a lookup in every cycle at every slice, the
+  bench's switch (power-good falls 48 cycles after the enable) and no
+  completion after the stop latency: steps 1 and 2 take at most 60 cycles, the
+  drain pass 29,248, ``sts_drained`` and its 8 cycles 40, step 4 at most 60,
+  steps 5 to 7 3, power-good 48 and its synchronizer 3, and the off time 256.
+  The bound is 29,718 cycles, and we state 30,000.
+- Worst lookup latency during a drain, from the acceptance edge to
+  ``wlk_rsp_valid``: 13 cycles.
+
+What stays
+~~~~~~~~~~
+
+- Ordinary operation, the scrub pass, the heap, the top and every port are
+  unchanged, and so are the lookup bounds outside a drain.
+- A completion during a drain still restarts the pass, and the drain still
+  waits for its credits, so a controller above line rate with completions as
+  well keeps the drain waiting as before. In a power-down the completions stop
+  before the drain starts (steps 1 and 2), so the bound above holds there.
+- Rule C8 keeps its rate limit, which still bounds the scrub pass, but it no
+  longer bounds a power-down.
+
+Form of the ECO
+~~~~~~~~~~~~~~~
+
+Release 1.0's RTL, constraints and layout scripts stay as they are. The RTL
+change and the tests that go with it are patches in ``eco/``, which make applies
+to copies in the build area. The ECO stage starts from the routed database of
+the released slice. It resynthesizes the patched slice, copies the fan-in cones
+of the registers whose next state changed into the database, removes the cells
+that no longer drive anything, and places the new cells in free sites next to
+their fan-in with every released cell locked. The new flops join the nearest
+scan chain and the nearest leaf net of the existing clock tree. Only the
+touched nets are routed again, incrementally, and fill, GDS and the slice's
+views follow. The floorplan, the power grid and the clock tree stay. The top's
+own layout stays as released and takes the new slice views and GDS.
+
+
 Status
 ------
 
