@@ -137,41 +137,86 @@ views: hpt_slice-views
 flow: final views
 
 # HAND-OFF VIEWS
-# Each level's GDS, abstract, Liberty a corner, netlist, parasitics and constraints by mode, and the top's UPF,
-# copied into one folder. The views of both levels are written from their routed databases by the views rule.
+# Each level's GDS, abstract, Liberty a corner, netlist, parasitics and constraints by mode and corner, and the
+# top's UPF, in one folder. The views of both levels are written from their routed databases by the views rule.
 # The hand-off checks and the manifest of scripts/handoff.mk come last, so a folder without its manifest is
 # incomplete.
 CORNERS := slow typical fast
-HANDOFF := $(B)/handoff
+HANDOFF ?= $(B)/handoff
 HANDOFF_LEVELS := hpt_slice hpt_top
 HANDOFF_MODES_hpt_slice := func scan_shift mbist
 HANDOFF_MODES_hpt_top := func scan_shift mbist slices_off
 HANDOFF_SDC_hpt_slice := slice.sdc
 HANDOFF_SDC_hpt_top := top.sdc
+HANDOFF_BLOCKS_hpt_top := hpt_slice
 
-# The mode files source the level's common constraints from their own folder, which is copied with them
+# SOURCES
+# Each level's build folder and sign-off run, which another build overrides. The parasitics are the sign-off's
+# own extraction, which counts the via resistance that the flow's leaves out, so that the hand-off times as the
+# sign-off did. ASAP7 has one set of extraction rules, so that file serves every corner. A build without a
+# sign-off run can hand off the flow's 6_final.spef instead.
+HANDOFF_DIR_hpt_slice ?= $(B)/hpt_slice
+HANDOFF_DIR_hpt_top ?= $(B)/hpt_top
+HANDOFF_REPORT_hpt_slice ?= $(B)/signoff/hpt_slice/report.json
+HANDOFF_REPORT_hpt_top ?= $(B)/signoff/hpt_top/report.json
+HANDOFF_SPEF_hpt_slice ?= $(dir $(HANDOFF_REPORT_hpt_slice))parasitics/SS.spef
+HANDOFF_SPEF_hpt_top ?= $(dir $(HANDOFF_REPORT_hpt_top))parasitics/SS.spef
+
+# Kit files of a level as the flow reads them: the abstracts, and the Liberty at one corner
+handoff_lef = $(shell printf 'source flow/platform.tcl\nsource flow/%s/settings.tcl\nputs [concat $$tech_lef [lmap vt $$vts {kit_cell_lef $$vt}] [lmap name $$kit_macros {kit_macro_lef $$name}]]\n' $(1) | tclsh)
+handoff_liberty = $(shell printf 'source flow/platform.tcl\nsource flow/%s/settings.tcl\nputs [concat {*}[lmap vt $$vts {kit_libs $$vt %s}] [lmap name $$kit_macros {kit_macro_lib $$name}]]\n' $(1) $(2) | tclsh)
+handoff_corner_tag = $(shell printf 'source flow/platform.tcl\nputs [dict get $$corner_tags %s]\n' $(1) | tclsh)
+HANDOFF_SDC_WRITER ?= openroad -no_splash -no_init -threads 1 -exit
+
+# handoff_level LEVEL
 define handoff_level
-handoff-$(1): $(B)/$(1)/6_final.gds $(B)/$(1)/6_final.v $(B)/$(1)/6_final.spef \
-    $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(1)_$(corner).lib) $(B)/$(1)/views/$(1).lef \
-    $(foreach mode,$(HANDOFF_MODES_$(1)),constraints/$(1)/$(mode).sdc) constraints/$(1)/$(HANDOFF_SDC_$(1))
+.PHONY: handoff-$(1) handoff-$(1)-views
+handoff-$(1)-views: $(HANDOFF_DIR_$(1))/6_final.gds $(HANDOFF_DIR_$(1))/6_final.v $(HANDOFF_SPEF_$(1)) \
+    $(foreach corner,$(CORNERS),$(HANDOFF_DIR_$(1))/views/$(1)_$(corner).lib) $(HANDOFF_DIR_$(1))/views/$(1).lef
 	@rm -f $(HANDOFF)/MANIFEST.txt $(HANDOFF)/MANIFEST.sha256
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/sdc
-	cp $(B)/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(B)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(B)/$(1)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(B)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp $(foreach mode,$(HANDOFF_MODES_$(1)),constraints/$(1)/$(mode).sdc) constraints/$(1)/$(HANDOFF_SDC_$(1)) \
-	  $(HANDOFF)/$(1)/sdc/
+	@for other in $(dir $(HANDOFF_SPEF_$(1)))*.spef; do \
+	  cmp -s $$$$other $(HANDOFF_SPEF_$(1)) || { echo "hand-off: $$$$other differs from $(HANDOFF_SPEF_$(1))"; exit 1; }; \
+	done
+	cp $(HANDOFF_DIR_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(HANDOFF_DIR_$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(HANDOFF_SPEF_$(1)) $(HANDOFF)/$(1)/$(1).spef
+	cp $(HANDOFF_DIR_$(1))/views/$(1).lef $(foreach corner,$(CORNERS),$(HANDOFF_DIR_$(1))/views/$(1)_$(corner).lib) \
+	  $(HANDOFF)/$(1)/
+
+handoff-$(1): $(foreach mode,$(HANDOFF_MODES_$(1)),$(foreach corner,$(CORNERS),handoff-sdc-$(1)-$(mode)-$(corner)))
+endef
+
+# CONSTRAINTS
+# The constraints of each mode as the timer holds them after reading them on the final netlist with the
+# handed-off parasitics, one corner a session as the sign-off reads them, so that each port budget's reference
+# register is the one that the sign-off took at that corner. The written files source nothing.
+# handoff_sdc LEVEL MODE CORNER
+define handoff_sdc
+.PHONY: handoff-sdc-$(1)-$(2)-$(3)
+handoff-sdc-$(1)-$(2)-$(3): handoff-$(1)-views constraints/$(1)/$(2).sdc constraints/$(1)/$(HANDOFF_SDC_$(1)) \
+    scripts/write_handoff_sdc.tcl flow/platform.tcl flow/$(1)/settings.tcl \
+    $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_DIR_$(block))/views/$(block).lef $(HANDOFF_DIR_$(block))/views/$(block)_$(3).lib)
+	@mkdir -p $$(HANDOFF_LOGS)/sdc
+	@echo "write_handoff_sdc.tcl: $(1) $(2) at $(3)"
+	@env LEF_FILES="$$(call handoff_lef,$(1)) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_DIR_$(block))/views/$(block).lef)" \
+	  LIBERTY_FILES="$$(call handoff_liberty,$(1),$(3)) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_DIR_$(block))/views/$(block)_$(3).lib)" \
+	  NETLIST=$(HANDOFF_DIR_$(1))/6_final.v TOP_MODULE=$(1) SPEF_FILE=$(HANDOFF_SPEF_$(1)) SDC_FILE=constraints/$(1)/$(2).sdc \
+	  CORNER=$(3) OUT_FILE=$(HANDOFF)/$(1)/sdc/$(2)_$(3).sdc \
+	  $(HANDOFF_SDC_WRITER) scripts/write_handoff_sdc.tcl > $$(HANDOFF_LOGS)/sdc/write_$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_LOGS)/sdc/write_$(1)_$(2)_$(3).log; exit 1; }
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 handoff-upf: upf/hpt_top.upf
 	@rm -f $(HANDOFF)/MANIFEST.txt $(HANDOFF)/MANIFEST.sha256
 	mkdir -p $(HANDOFF)/upf
 	cp upf/hpt_top.upf $(HANDOFF)/upf/
 
-.PHONY: handoff handoff-upf $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+.PHONY: handoff handoff-upf
 handoff-manifest: check-handoff handoff-upf $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 handoff: handoff-manifest
 

@@ -10,41 +10,70 @@ HANDOFF_LOGS ?= $(CHECKS_WORK)/handoff
 CORNERS ?= slow typical fast
 HANDOFF_MODES_hpt_slice ?= func scan_shift mbist
 HANDOFF_MODES_hpt_top ?= func scan_shift mbist slices_off
+HANDOFF_BLOCKS_hpt_top ?= hpt_slice
+HANDOFF_DIR_hpt_slice ?= $(B)/hpt_slice
+HANDOFF_DIR_hpt_top ?= $(B)/hpt_top
+HANDOFF_REPORT_hpt_slice ?= $(B)/signoff/hpt_slice/report.json
+HANDOFF_REPORT_hpt_top ?= $(B)/signoff/hpt_top/report.json
+HANDOFF_SPEF_hpt_slice ?= $(dir $(HANDOFF_REPORT_hpt_slice))parasitics/SS.spef
+HANDOFF_SPEF_hpt_top ?= $(dir $(HANDOFF_REPORT_hpt_top))parasitics/SS.spef
 
 # UPF
 # The UPF against the final top netlist, the slice's port list and the clamps' IDLE values in the RTL
 UPF_FILE ?= upf/hpt_top.upf
 
-check-upf: $(UPF_FILE) $(B)/hpt_top/6_final.v $(B)/hpt_slice/6_final.v
+check-upf: $(UPF_FILE) $(HANDOFF_DIR_hpt_top)/6_final.v $(HANDOFF_DIR_hpt_slice)/6_final.v
 	@mkdir -p $(HANDOFF_LOGS)
-	python3 scripts/check_upf.py $(UPF_FILE) --netlist $(B)/hpt_top/6_final.v \
-	  --block-netlist $(B)/hpt_slice/6_final.v --rtl rtl/hpt_top.sv rtl/hpt_clamp.sv \
+	python3 scripts/check_upf.py $(UPF_FILE) --netlist $(HANDOFF_DIR_hpt_top)/6_final.v \
+	  --block-netlist $(HANDOFF_DIR_hpt_slice)/6_final.v --rtl rtl/hpt_top.sv rtl/hpt_clamp.sv \
 	  > $(HANDOFF_LOGS)/upf.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/upf.log; exit $$status
 
 # VIEWS
 # Each level's abstract and Liberty views against its final netlist
-level_libs = $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(1)_$(corner).lib)
+level_libs = $(foreach corner,$(CORNERS),$(HANDOFF_DIR_$(1))/views/$(1)_$(corner).lib)
 
 define views_check
 .PHONY: check-views-$(1)
-check-views-$(1): $(B)/$(1)/6_final.v $(B)/$(1)/views/$(1).lef $(call level_libs,$(1))
+check-views-$(1): $(HANDOFF_DIR_$(1))/6_final.v $(HANDOFF_DIR_$(1))/views/$(1).lef $(call level_libs,$(1))
 	@mkdir -p $(HANDOFF_LOGS)
-	python3 scripts/check_views.py $(1) --netlist $(B)/$(1)/6_final.v --lef $(B)/$(1)/views/$(1).lef \
+	python3 scripts/check_views.py $(1) --netlist $(HANDOFF_DIR_$(1))/6_final.v --lef $(HANDOFF_DIR_$(1))/views/$(1).lef \
 	  --liberty $(call level_libs,$(1)) > $(HANDOFF_LOGS)/views_$(1).log 2>&1; \
 	  status=$$$$?; cat $(HANDOFF_LOGS)/views_$(1).log; exit $$$$status
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call views_check,$(level))))
 
-check-handoff: check-upf $(foreach level,$(HANDOFF_LEVELS),check-views-$(level))
+# CONSTRAINTS
+# Each written SDC read back alone, in a fresh timer session with only the hand-off's netlist, parasitics and
+# Liberty and the kit's, against the worst slack of the sign-off run at that mode and corner
+HANDOFF_SDC_TIMER ?= sta -no_splash -threads 1 -exit
+HANDOFF_SDC_JOBS ?= 2
+sdc_liberty = $(call handoff_liberty,$(1),$(2)) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block)_$(2).lib)
+
+define sdc_check
+.PHONY: check-sdc-$(1)
+check-sdc-$(1): handoff-$(1) $(foreach block,$(HANDOFF_BLOCKS_$(1)),handoff-$(block)) \
+    scripts/check_handoff_sdc.py scripts/read_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_LOGS)/sdc
+	@echo "check_handoff_sdc.py: $(1), logs in $(HANDOFF_LOGS)/sdc"
+	@python3 scripts/check_handoff_sdc.py $(1) --netlist $(HANDOFF)/$(1)/$(1).v --spef $(HANDOFF)/$(1)/$(1).spef \
+	  --sdc $(HANDOFF)/$(1)/sdc --modes $(HANDOFF_MODES_$(1)) --report $(HANDOFF_REPORT_$(1)) \
+	  $(foreach corner,$(CORNERS),--corner $(corner) $$(call handoff_corner_tag,$(corner)) "$$(call sdc_liberty,$(1),$(corner))") \
+	  --timer "$(HANDOFF_SDC_TIMER)" --jobs $(HANDOFF_SDC_JOBS) --logs $(HANDOFF_LOGS)/sdc \
+	  > $(HANDOFF_LOGS)/sdc_$(1).log 2>&1; status=$$$$?; cat $(HANDOFF_LOGS)/sdc_$(1).log; exit $$$$status
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call sdc_check,$(level))))
+
+check-handoff: check-upf $(foreach level,$(HANDOFF_LEVELS),check-views-$(level) check-sdc-$(level))
 
 # MANIFEST
-# Written last into the hand-off folder: the commit, the sign-off run of each level, the corners, the
-# constraints by mode, the checks and the checksums. A level is signed off when its report says PASS and that
+# Written last into the hand-off folder: the commit, the sources and sign-off run of each level, the corners,
+# the constraints by mode, the checks and the checksums. A level is signed off when its report says PASS and that
 # run read the GDS handed off and the DEF beside it, as far as the report lists them. Any other level fails the
 # hand-off unless HANDOFF_ALLOW_UNSIGNED=1.
 MANIFEST = $(HANDOFF)/MANIFEST.txt
-sourced_files = sed -n 's/^source \[file join \[file dirname \[info script\]\] \([^]]*\)\]$$/\1/p'
+reading_lines = grep -HnE '^[[:space:]]*(source|read_sdc|include)\b'
 report_verdict := python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
 report_input := python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
   print(" ".join(value for key, value in inputs.items() if key.endswith(sys.argv[2])))'
@@ -63,12 +92,14 @@ handoff-manifest:
 	    echo "Working tree: not clean, these paths differ from the commit:"; \
 	    git status --porcelain | sed 's/^/  /'; \
 	  fi; \
-	  echo "Build folder: $(B)"; } >> $(MANIFEST).new
+	  echo "Sources:"; \
+	  $(foreach level,$(HANDOFF_LEVELS),echo "  $(level): $(HANDOFF_DIR_$(level)), parasitics $(HANDOFF_SPEF_$(level))";) \
+	} >> $(MANIFEST).new
 
 	@echo >> $(MANIFEST).new
 	@echo "Sign-off runs" >> $(MANIFEST).new
-	@for level in $(HANDOFF_LEVELS); do \
-	  report=$(B)/signoff/$$level/report.json; \
+	@for entry in $(foreach level,$(HANDOFF_LEVELS),$(level):$(HANDOFF_DIR_$(level)):$(HANDOFF_REPORT_$(level))); do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; folder=$${rest%%:*}; report=$${rest#*:}; \
 	  if [ ! -f $$report ]; then \
 	    echo "  $$level: not signed off, $$report is missing"; \
 	    continue; \
@@ -76,7 +107,7 @@ handoff-manifest:
 	  test -f $(HANDOFF)/$$level/$$level.gds || { echo "hand-off: $$level/$$level.gds is missing" >&2; exit 1; }; \
 	  verdict=$$($(report_verdict) $$report 2> /dev/null) || verdict="unreadable"; \
 	  same=; other=; \
-	  for pair in 6_final.gds:$(HANDOFF)/$$level/$$level.gds 6_final.def:$(B)/$$level/6_final.def; do \
+	  for pair in 6_final.gds:$(HANDOFF)/$$level/$$level.gds 6_final.def:$$folder/6_final.def; do \
 	    listed=$$($(report_input) $$report /$$level/$${pair%%:*} 2> /dev/null); \
 	    test -n "$$listed" || continue; \
 	    if [ "$$listed" = "$$(sha256sum < $${pair#*:} | cut -d ' ' -f 1)" ]; then \
@@ -108,20 +139,14 @@ handoff-manifest:
 	done >> $(MANIFEST).new
 
 	@echo >> $(MANIFEST).new
-	@echo "Constraints by mode" >> $(MANIFEST).new
-	@for level in $(HANDOFF_LEVELS); do \
-	  for sdc in $(HANDOFF)/$$level/sdc/*.sdc; do \
-	    for sourced in $$($(sourced_files) $$sdc); do \
-	      test -f $(HANDOFF)/$$level/sdc/$$sourced || { echo "hand-off: $$sdc sources $$sourced, which is missing"; exit 1; }; \
-	    done; \
-	  done; \
-	done
+	@echo "Constraints by mode, one file a corner, as the timer holds them on the final netlist" >> $(MANIFEST).new
+	@! $(reading_lines) $(HANDOFF)/*/sdc/*.sdc || { echo "hand-off: the SDCs above read other files"; exit 1; }
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),\
-	  test -f $(HANDOFF)/$(level)/sdc/$(mode).sdc || { echo "hand-off: $(level) has no $(mode).sdc"; exit 1; }; \
-	  echo "  $(level) $(mode): $(level)/sdc/$(mode).sdc, which sources \
-	    $$($(sourced_files) $(HANDOFF)/$(level)/sdc/$(mode).sdc)" >> $(MANIFEST).new;))
-	@{ grep -h '^source /' $(HANDOFF)/*/sdc/*.sdc || true; } | sort -u \
-	  | sed 's/^source /  Sourced by the constraints and not in the hand-off: /' >> $(MANIFEST).new
+	  $(foreach corner,$(CORNERS),test -f $(HANDOFF)/$(level)/sdc/$(mode)_$(corner).sdc \
+	    || { echo "hand-off: $(level) has no sdc/$(mode)_$(corner).sdc"; exit 1; };) \
+	  echo "  $(level) $(mode): in $(level)/sdc, $(foreach corner,$(CORNERS),$(mode)_$(corner).sdc)" >> $(MANIFEST).new;))
+	@echo "  Each is written from constraints/LEVEL/MODE.sdc with its numbers and reference pins and sources no file." \
+	  >> $(MANIFEST).new
 
 	@test -f $(HANDOFF)/upf/hpt_top.upf || { echo "hand-off: upf/hpt_top.upf is missing"; exit 1; }
 	@echo >> $(MANIFEST).new
@@ -130,7 +155,7 @@ handoff-manifest:
 	@echo >> $(MANIFEST).new
 	@echo "Checks, with their logs in checks/" >> $(MANIFEST).new
 	@mkdir -p $(HANDOFF)/checks
-	@for log in upf $(foreach level,$(HANDOFF_LEVELS),views_$(level)); do \
+	@for log in upf $(foreach level,$(HANDOFF_LEVELS),views_$(level) sdc_$(level)); do \
 	  test -f $(HANDOFF_LOGS)/$$log.log || { echo "hand-off: $(HANDOFF_LOGS)/$$log.log is missing"; exit 1; }; \
 	  cp $(HANDOFF_LOGS)/$$log.log $(HANDOFF)/checks/; \
 	  verdict=$$(tail -n 1 $(HANDOFF_LOGS)/$$log.log); \

@@ -117,8 +117,10 @@ def test_manifest_names_the_commit_and_the_signed_off_run(tmp_path):
     assert "Commit: " in text and "Working tree: " in text
     assert "hpt_slice: signed off" in text and "says PASS for this 6_final.gds" in text
     assert "slow: 0.63 V, 100.0 C" in text
-    assert "hpt_slice scan_shift: hpt_slice/sdc/scan_shift.sdc, which sources slice.sdc" in text
+    assert "hpt_slice scan_shift: in hpt_slice/sdc, scan_shift_slow.sdc scan_shift_typical.sdc scan_shift_fast.sdc" in text
+    assert "sources no file" in text
     assert "upf: UPF check: pass" in text
+    assert "sdc_hpt_slice: SDC read-back hpt_slice: pass" in text
     assert "hpt_slice/hpt_slice.gds" in (handoff / "MANIFEST.sha256").read_text()
 
 
@@ -142,3 +144,20 @@ def test_manifest_fails_on_a_failed_run_and_on_a_run_of_another_gds(tmp_path):
     status, output, text, _ = manifest(tmp_path / "other", CASES / "handoff_manifest" / "other_gds")
     assert status != 0
     assert "says PASS for another 6_final.gds" in text
+
+
+def test_manifest_fails_on_a_handed_off_sdc_that_sources_a_file(tmp_path):
+    case = CASES / "handoff_manifest"
+    build = tmp_path / "build"
+    shutil.copytree(case / "signed", build)
+    handoff = tmp_path / "handoff"
+    shutil.copytree(case / "handoff", handoff)
+    with open(handoff / "hpt_slice" / "sdc" / "mbist_fast.sdc", "a") as sdc:
+        sdc.write("source /opt/signoff/sdc.tcl\n")
+    environment = {name: value for name, value in os.environ.items() if not name.startswith("MAKE")}
+    result = subprocess.run(["make", "-s", "-f", "scripts/handoff.mk", "handoff-manifest", f"B={build}",
+                             f"HANDOFF={handoff}", f"HANDOFF_LOGS={case / 'logs'}", "HANDOFF_LEVELS=hpt_slice"],
+                            cwd=ROOT, capture_output=True, text=True, env=environment, timeout=120)
+    assert result.returncode != 0
+    assert "mbist_fast.sdc:7:source /opt/signoff/sdc.tcl" in result.stdout
+    assert "hand-off: the SDCs above read other files" in result.stdout

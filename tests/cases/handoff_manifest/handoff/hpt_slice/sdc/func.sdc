@@ -1,2 +1,0 @@
-set mode func
-source [file join [file dirname [info script]] slice.sdc]
