@@ -223,18 +223,29 @@ handoff: handoff-manifest
 # SIGN-OFF
 # The whole sign-off command at each level, one level at a time, then the own checks. Open items must be
 # listed in signoff/pending; anything else fails.
-.PHONY: signoff signoff-hpt_slice signoff-hpt_top bumps
+# Release 1.0's two levels, then ECO 1's two, each a release run with nothing open.
+.PHONY: signoff signoff-hpt_slice signoff-hpt_top signoff-hpt_slice-eco1 signoff-hpt_top-eco1 bumps
 SIGNOFF_JOBS ?= 4
+SIGNOFF_RELEASE ?= --release
 
 signoff-hpt_slice: flow
 	@mkdir -p $(B)/signoff
-	$(SIGNOFF) run signoff/hpt_slice.toml -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_slice
+	$(SIGNOFF) run signoff/hpt_slice.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_slice
 
 signoff-hpt_top: flow signoff-hpt_slice
 	@mkdir -p $(B)/signoff
-	$(SIGNOFF) run signoff/hpt_top.toml -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_top
+	$(SIGNOFF) run signoff/hpt_top.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_top
 
-signoff: signoff-hpt_slice signoff-hpt_top check check-routed flow-check own-checks ir-budget exceptions check-flat netlist-sims handoff
+signoff-hpt_slice-eco1: eco
+	@mkdir -p $(B)/signoff
+	$(SIGNOFF) run signoff/hpt_slice_eco1.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_slice-eco1
+
+signoff-hpt_top-eco1: eco signoff-hpt_slice-eco1
+	@mkdir -p $(B)/signoff
+	$(SIGNOFF) run signoff/hpt_top_eco1.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_top-eco1
+
+signoff: signoff-hpt_slice signoff-hpt_top check check-routed flow-check own-checks ir-budget exceptions check-flat netlist-sims handoff \
+  signoff-hpt_slice-eco1 signoff-hpt_top-eco1 eco-checks eco-handoff
 
 # The top's bump feed points for the IR analysis, from its routed mesh
 bumps: $(B)/hpt_top/6_final.odb
@@ -270,7 +281,7 @@ unit-tests:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests
 
 test: unit-tests flow flow-check check early function-checks equiv check-reset check-power check-clamps \
-  check-scan netlist-sims check-flat check-routed
+  check-scan netlist-sims check-flat check-routed eco-ci
 
 ci: test
 
@@ -287,3 +298,5 @@ include scripts/handoff.mk
 include scripts/exceptions.mk
 include scripts/flat_timing.mk
 include tools/equivalence.mk
+include tools/eco.mk
+include scripts/eco.mk

@@ -9,7 +9,7 @@ EXCEPTIONS_NETLIST_hpt_top ?= $(B)/hpt_top/6_final.v
 EXCEPTIONS_TIMER ?= sta -no_splash -threads 1 -exit
 
 # Modes as the sign-off configuration lists them
-signoff_modes = $(shell python3 -c 'import sys, tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(1).toml)
+signoff_modes = $(shell python3 -c 'import sys, tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(1).common.toml)
 
 # Slow-corner Liberty of the level's cells and memories, as the flow reads them. The top also reads the slice's view.
 kit_liberty = $(shell printf 'source flow/platform.tcl\nsource flow/%s/settings.tcl\nputs [concat {*}[lmap vt $$vts {kit_libs $$vt slow}] [lmap name $$kit_macros {kit_macro_lib $$name}]]\n' $(1) | tclsh)
