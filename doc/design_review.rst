@@ -267,7 +267,8 @@ Findings of the build
 
 These cases were found after the RTL and the layout existed, by the bench, by
 sign-off or while we wrote the constraints' reasons. Each held for the design
-as it then stood. B1 to B5 and B7 were fixed; B6 stays open as its row says.
+as it then stood. B1 to B5 and B7 were fixed in release 1.0, and B6 by ECO 1
+in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -295,12 +296,16 @@ as it then stood. B1 to B5 and B7 were fixed; B6 stays open as its row says.
        and power-down stays in draining as long as the lookups go on. Nothing
        is lost, and the drain ends once the rate falls.
      - medium
-     - No change to the design, since lookups keep their 7-cycle bound only
-       ahead of the walker. The interface gains controller rule C8 (completions
-       and lookups together within line rate). A controller that breaks it
-       delays power-down without bound; this stays listed as a weakness.
+     - Release 1.0: no change, and controller rule C8 (completions and
+       lookups together within line rate). Release 1.1: ECO 1, the drain turn
+       (see the plan, section ECO 1: drain turn). After 56 lookup frames in a
+       row the walker takes the next frame that it can, and a power-down ends
+       within 31,000 cycles whatever the lookup rate.
      - * ``lookup``, 4,000 cycles of lookups in every cycle while draining,
          then line rate
+       * ``drain``, power-down under a lookup in every cycle at every slice
+         (fails on release 1.0's RTL, passes with ECO 1)
+       * protocol model, trace 15
    * - B2
      - The clamp enables had two cycles in the top's constraints on the
        grounds that the channel enables rise two cycles after ``iso_en``
@@ -357,3 +362,105 @@ as it then stood. B1 to B5 and B7 were fixed; B6 stays open as its row says.
      - * reset check, power-on with every clock stopped (failed on the RTL
          of 5a5d9b6, passes now)
        * sign-off ``gatesim`` at the top, 20 of 20 on d7865c1 and on f1d74a9
+
+Review of ECO 1
+---------------
+
+The ECO section of the plan was reviewed by a reviewer who had no part in it
+and worked only from the requirements, the interface specification and that
+section. The pipeline's protocol model and the bench's new drain runs found two
+more cases. Each case held for the ECO as first written, which cleared a turn
+in any frame that the walker did not take, and the ECO was fixed before its
+layout.
+
+Checked and found to hold: the arithmetic of the drain and power-down bounds,
+an epoch tick that does not restart the pass, a core reset and an MBIST request
+in the drain (the request is ignored while draining), a change of CTRL during a
+power-down, and a lookup to the set that the walker's frame holds (bypass, same
+field).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, and the rule it led to
+     - covered by
+   * - E1
+     - Every set holds four dirty ways and the controller accepts each
+       metadata write 40 cycles after it is presented. A drain frame leaves two
+       free entries, and five are free again only 123 cycles later, after the
+       next turn at 114. That turn went to nothing and the count started again,
+       so the pass took about 58,000 cycles against the 29,248 stated.
+     - high
+     - The turn holds until the walker takes a frame, and lookups keep every
+       slot that the walker cannot take. The bounds state that metadata writes
+       are accepted within 25 cycles.
+     - * ``drain``, 1,024 dirty entries a slice
+       * protocol model, trace 17
+   * - E2
+     - The plan's walker start rule names "no lookup waiting". Kept at the
+       turn, the walker declines every turn under a lookup in every cycle, and
+       the drain never ends.
+     - high
+     - The rule says that at its turn the walker ignores the waiting lookup.
+     - * ``drain``
+   * - E3
+     - An epoch tick 29,000 cycles into the drain releases up to 320 hot
+       pages, and ``sts_drained`` waits until the heap has taken them at one per
+       4 cycles. The power-down ended after 30,475 cycles against the 30,000
+       stated.
+     - high
+     - The bound adds 1,280 cycles of forwarding and states that the migration
+       engine keeps taking its beats: 31,000 cycles.
+     - * ``drain``, tick 29,000 cycles after the request
+   * - E4
+     - At exactly line rate, lookups issue in 56 frames in a row, so rule C8
+       leaves one frame free in any 57, not 56. The scrub bound of 28,672
+       cycles was one frame a set short.
+     - medium
+     - C8 is stated over any window, with one frame free in any 57, and the
+       scrub bound is 29,184 cycles. N = 56 stays, with no margin at exactly
+       line rate.
+     - * ``drain_events``, a controller within C8 through a drain keeps the
+         7 and 11-cycle bounds
+   * - E5
+     - "A lookup ahead" was not defined, and under a lookup in every cycle
+       every lookup has two ahead, for which no bound was stated.
+     - low
+     - A lookup ahead is one accepted and not yet issued, and every lookup
+       accepted during a drain is answered within 13 cycles.
+     - * ``drain``, ``drain_events``, every lookup in a drain against 13
+         cycles
+   * - E6
+     - ``sts_idle`` was described as "no frame in flight", and lookups run in
+       frames, so under B6 it could be read never to rise.
+     - low
+     - The interface says no completion or walker frame, and that lookups do
+       not count.
+     - * ``lookup``
+   * - E7
+     - The ECO did not say that the counter and the turn are reset. A turn
+       set at power-up would hold the first lookup back.
+     - low
+     - Both are cleared by the slice reset.
+     - * ``resets``, an access in the first cycle after each reset
+       * four-state reset check
+   * - E8
+     - A held turn that kept every lookup out while the walker lacked its
+       credits starved the lookups for as long as the queue stayed full.
+     - high
+     - The turn takes only a slot that the walker takes (as E1).
+     - * protocol model, trace 17
+   * - E9
+     - A held turn can come right after a completion frame that the
+       alternation rule forced, so a lookup is passed over twice in a row,
+       one read slot longer than without turns.
+     - medium
+     - The interface's bounds during a drain are 2 cycles longer (9 and 13),
+       and the model's lookup-wait property allows one slot for a turn.
+     - * protocol model, lookup-wait property
+       * ``drain``, worst lookup latency 9 cycles
+

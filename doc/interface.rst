@@ -437,8 +437,8 @@ plan, section Clocking).
      - out
      - 1
      - out 446
-     - no completion in the pipeline, the write-back queue empty and no frame
-       in flight.
+     - no completion in the pipeline, the write-back queue empty and no
+       completion or walker frame in flight. Lookups do not count.
    * - ``sts_drained``
      - out
      - 1
@@ -540,7 +540,9 @@ re-encodes the line's ECC.
   ahead the bound is 11 cycles.
 - **Lookup bound during a drain.** While ``cfg_drain_req`` is high the bounds
   are 9 cycles with no lookup ahead and 13 with one ahead, because a drain turn
-  can take one frame ahead of a waiting lookup. A controller that keeps rule C8
+  can take one frame ahead of a waiting lookup. A lookup ahead is one accepted
+  and not yet issued. Every lookup accepted while ``cfg_drain_req`` is high is
+  answered within 13 cycles of its acceptance edge, however many are ahead. A controller that keeps rule C8
   never meets a drain turn, so for it the bounds of 7 and 11 cycles hold
   throughout.
 - Hit: the response carries the newest field of the line, from the buffer, the
@@ -565,16 +567,17 @@ Drain
   it, no completion held or presented at the last edge, the write-back and
   forward queues empty and no sampling entry waiting to be forwarded.
 - **Drain turn.** A drain frame waits for a frame that no lookup claims, but
-  after 56 lookup frames in a row while a drain frame is requested, the next
-  frame is not offered to a lookup. The walker takes it when it has four free
-  write-back entries and one to spare and no completion is held or presented.
-  A frame that goes to anything but a lookup, and every frame while no drain
-  frame is requested, starts the count again.
-- **Drain bound.** With no completion presented after the drain request, the
-  pass ends within 29,248 cycles of ``cfg_drain_req`` rising, whatever the
-  lookup rate. A power-down from tracking then reaches state off within 30,000
-  cycles of the request, with power-good falling within 48 cycles of
-  ``hp_switch_en``.
+  after 56 lookup frames in a row while a drain frame is requested, the walker
+  has the turn. The next frame in which it has four free write-back entries and
+  one to spare, with no completion held or presented, goes to the walker ahead
+  of a waiting lookup. A frame that goes to anything but a lookup, and every
+  frame while no drain frame is requested, starts the count again.
+- **Drain bound.** With no completion presented after the drain request and
+  every metadata write accepted within 25 cycles, the pass ends within 29,248
+  cycles of ``cfg_drain_req`` rising, whatever the lookup rate. A power-down
+  from tracking then reaches state off within 31,000 cycles of the request,
+  with power-good falling within 48 cycles of ``hp_switch_en`` and a migration
+  engine that keeps taking its beats, an epoch tick during the drain included.
 
 Rules assumed of the channel controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,8 +623,8 @@ models).
        completions that it does not present go uncounted.
    * - C8
      - presents completions and lookups together at no more than the
-       subchannel's line rate of one line per 2.036 cycles, so that at least
-       one frame in 56 is left to the walker. Above that rate nothing is lost,
+       subchannel's line rate of one line per 2.036 cycles over any window, so
+       that at least one frame in any 57 in a row is left to the walker. Above that rate nothing is lost,
        but the scrub pass waits for free frames, and lookups during a drain meet
        drain turns.
 

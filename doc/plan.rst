@@ -994,8 +994,9 @@ Scrub bound
 ~~~~~~~~~~~
 
 A DDR5-8800 subchannel moves one 64-byte line every 2.036 core cycles.
-Completions and lookups together therefore leave at least one frame in 56 idle,
-and a pass of 256 sets ends within 256 x 56 x 2 = 28,672 cycles of the tick.
+Completions and lookups together therefore leave at least one frame idle in
+any 57 in a row, and a pass of 256 sets ends within 256 x 57 x 2 = 29,184
+cycles of the tick.
 The shortest epoch is 65,536 cycles, so a pass at line rate ends in less than
 half an epoch.
 
@@ -1006,7 +1007,7 @@ Other margins
 - Heap: at most 8 x 40 = 320 candidates a tick, taken in 1,280 cycles at one
   per 4 cycles, against an epoch of at least 65,536.
 - Drain at power-down: one pass of 256 frames, 512 cycles without lookups if
-  every frame finds the write-back queue free, and at most 28,672 cycles with
+  every frame finds the write-back queue free, and at most 29,184 cycles with
   lookups at line rate. The bench measures 1,636 to 3,743 cycles without
   lookups, because a frame waits for five free queue entries and completions
   presented late in the stop latency restart the pass.
@@ -1030,52 +1031,66 @@ Rule
 ~~~~
 
 - A counter in the issue slot counts the lookup frames issued in a row while
-  the walker requests a drain frame (``scrub_req`` with the drain mode set). Any
-  issue slot that does not go to a lookup, or in which no drain frame is
-  requested, clears it.
-- When the count reaches ``N`` = 56, the next issue slot is not offered to a
-  lookup. The walker takes it if it has its credits and no completion is held
-  or presented, as in release 1.0. Otherwise a completion or nothing takes it.
-  The slot clears the counter either way.
-- The turn is a register set at the issue slot in which the count reaches
-  ``N``, so the issue logic gains one gate on the lookup's valid and no
-  comparator.
+  the walker requests a drain frame (``scrub_req`` with the drain mode set). An
+  issue slot that goes to anything but a lookup clears it, and so does every
+  slot in which no drain frame is requested.
+- When the count reaches ``N`` = 56, a turn register is set. While it is set,
+  an issue slot in which the walker can take a frame (its five credits, no
+  completion held or presented) is not offered to a lookup, and the walker
+  takes it, ignoring the waiting lookup. A slot in which the walker cannot take
+  a frame still goes to the lookup, so a turn that finds the write-back queue
+  short of entries waits for its credits without costing the lookups a frame.
+- The walker's frame clears the turn and the counter. So does the end of the
+  drain request.
+- Counter and turn are cleared by the slice reset, like every register of the
+  pipeline.
 - Completions keep their place ahead of the walker. Outside a drain, and so
   for the scrub pass, nothing changes.
 
 Choice of N
 ~~~~~~~~~~~
 
-- Lookup latency. For any N of 2 or more a turn delays a waiting lookup by
-  exactly one frame (2 cycles), and a lookup meets at most one turn between its
-  acceptance and its answer, also with one lookup ahead. With N = 1 a lookup with
-  one ahead can meet two turns. During a drain the lookup bound of the
-  interface therefore grows by 2 cycles: 9 cycles with no lookup ahead (design
-  8) and 13 with one ahead (design 11). Outside a drain the bounds stay 7 and
-  11.
-- Drain time. Each of the 256 drain frames follows at most N lookup frames, so
-  the pass ends within 256 x (N + 1) x 2 cycles of its start plus the waits for
-  credits, which run in the lookup frames.
-- Rule C8 leaves at least one frame in 56 free. With N = 56 a controller that
-  keeps C8 never meets the turn, so its lookups see exactly the latency and
-  throughput of release 1.0. A smaller N would shorten the worst drain but
-  would throttle a controller at line rate. We take N = 56.
+- Lookup latency. A turn delays a waiting lookup by exactly one frame (2
+  cycles). Turns are at least N + 1 frames apart and a lookup waits at most
+  three frames from its acceptance to its issue, so for any N of 3 or more a
+  lookup meets at most one turn. A lookup ahead means one accepted and not yet
+  issued. During a drain the lookup bounds of the interface grow by 2 cycles:
+  9 cycles with no lookup ahead (design 8) and 13 with one ahead (design 11).
+  A turn counts as contention. Outside a drain the bounds stay 7 and 11.
+- Drain time. Each of the 256 drain frames follows at most N lookup frames once
+  its credits are there, so the pass ends within 256 x (N + 1) x 2 cycles of its
+  start while every wait for credits is shorter than N frames.
+- Rule C8, read over any window, leaves at least one frame free in every 57
+  consecutive frames, so at most 56 lookup frames run in a row. With N = 56 a
+  controller that keeps C8 never meets the turn, and its lookups see exactly
+  the latency and throughput of release 1.0. The margin is zero at exactly line
+  rate, where the 57th frame is the free one. A smaller N would shorten the
+  worst drain but would throttle a controller at line rate. We take N = 56.
 - Lookup throughput during a drain under a lookup in every cycle: 56 frames of
   57, which is 0.98 lookups a frame.
 
 Bounds at N = 56
 ~~~~~~~~~~~~~~~~
 
-- Drain pass, from ``cfg_drain_req`` to the end of the last drain frame, with a
-  lookup in every cycle and no completion: at most 256 x 57 x 2 = 29,184 cycles,
-  plus at most 64 cycles for the first frame's credits and the pipeline.
+The bounds hold with a lookup in every cycle at every slice, no completion
+after the stop latency, metadata writes accepted within 25 cycles of being
+presented (so that a frame's four write-backs leave the queue well within the
+112 cycles of lookup frames before the next turn), and a migration engine that
+keeps taking its beats.
+
+- Drain pass, from ``cfg_drain_req`` to the end of the last drain frame: at most
+  256 x 57 x 2 = 29,184 cycles, plus at most 64 cycles for the first frame's
+  credits and the pipeline, 29,248 in all.
 - Power-down from the request (the cycle in which tracking sees tiering
-  cleared) to state off, with a lookup in every cycle at every slice, the
-  bench's switch (power-good falls 48 cycles after the enable) and no
-  completion after the stop latency: steps 1 and 2 take at most 60 cycles, the
-  drain pass 29,248, ``sts_drained`` and its 8 cycles 40, step 4 at most 60,
-  steps 5 to 7 3, power-good 48 and its synchronizer 3, and the off time 256.
-  The bound is 29,718 cycles, and we state 30,000.
+  cleared) to state off, with the bench's switch (power-good falls 48 cycles
+  after the enable): steps 1 and 2 take at most 60 cycles, the drain pass
+  29,248, ``sts_drained`` and its 8 cycles 40, step 4 at most 60, steps 5 to 7
+  3, power-good 48 and its synchronizer 3, and the off time 256, 29,718 cycles
+  in all.
+- An epoch tick in the drain adds the forwarding of the pages it releases,
+  which ``sts_drained`` waits for: at most 8 x 40 = 320 candidates, taken by the
+  heap at one per 4 cycles, 1,280 cycles. The bound on a power-down is
+  therefore 30,998 cycles, and we state 31,000.
 - Worst lookup latency during a drain, from the acceptance edge to
   ``wlk_rsp_valid``: 13 cycles.
 

@@ -37,8 +37,14 @@ The models check these properties in every reachable state:
   and the reserved credits equal those held by the completions and walker
   frames in flight. A victim never finds the queue full.
 * Deadlock. From every state the channel can return to quiet, with no request
-  presented and no queue holding an entry (liveness). The message model also
-  checks that the slice can always be switched off.
+  presented and no queue holding an entry (liveness). In the pipeline model
+  quiet also means that no drain frame is requested, and a drain request falls
+  only when a walker frame is granted, so a drain frame can always be granted.
+  The message model also checks that the slice can always be switched off.
+* Drain progress (pipeline model). While a drain frame is requested and the
+  walker may start, lookups take at most N frames in a row before the walker
+  gets one. A lookup meets at most one drain turn, and it waits no more read
+  slots than it could without turns.
 * Power-down. No request reaches an isolated slice, and the slice is switched
   off only with no dirty entry, an empty queue and an empty pipeline.
 
@@ -65,11 +71,29 @@ Pipeline model
 odd cycles are write slots. An operation read in cycle 2k writes SRAM, the set
 state and the valid bits in cycle 2k+3, and its victims enter the queue in the
 same cycle. The model has one set of two ways with one LRU bit, three lines, a
-write-back queue of two, a sent shadow of one, the completion input register,
-a lookup queue of one with its response register and a controller queue of
-two. Each cycle chooses ``mwr_ready`` and whether the walker wants a frame. A
-lookup goes ahead of a waiting completion, but two lookup frames never run back
-to back while a completion waits.
+write-back queue of two, a sent shadow of one, the completion input register, a
+lookup queue of one with its response register and a controller queue of two.
+Each cycle chooses ``mwr_ready``. A walker request can rise in any state and,
+as a drain request does, stays up until a walker frame is granted. A scrub
+frame is the case of a request raised just before the frame that takes it. With
+a separate scrub request chosen in each cycle the model reaches the same
+number of states, only more slowly. A lookup goes ahead of a waiting
+completion, but two lookup frames never run back to back while a completion
+waits. The walker takes only a frame that no lookup or completion claims,
+except at a drain turn (see the plan, section ECO 1: drain turn). A counter
+counts the lookup frames in a row while a drain frame is requested, and after N
+of them the turn holds until the walker takes a frame. While it holds, a read
+slot in which the walker can start goes to the walker ahead of a waiting
+lookup, and any other slot goes as before. The model uses N = 2 in
+place of the design's 56, which keeps the state space small and still puts
+lookup frames on both sides of a turn.
+
+For the drain properties the model counts the frames in a row that a drain
+frame has lost while the walker could start, which means no completion held or
+presented and a free credit for each way. It also counts, for each lookup, the
+read slots and the turns that pass from its presentation to its read slot. A
+lookup held at the port behind the lookup queue stands in for the second entry
+of the RTL's lookup queue.
 
 The model follows the slot schedule of the plan as it stood before the RTL.
 The RTL refines that schedule in ways that the model does not follow:
@@ -131,6 +155,19 @@ Rules found by the models
 * Controller rules. Forwarding of metadata writes (C1) is enough, and host
   writes need not be forwarded. Dropping C1, C2, C4 or C5 gives a
   counterexample.
+* Drain turn. Without it, a lookup in every frame holds off the drain for as
+  long as it lasts (trace 15, review finding B6). Completions keep their place
+  ahead of the walker and the walker start rule (M1) still holds in the turn
+  frame, or credits go negative as in trace 5 (trace 16). A turn that kept
+  every lookup out while the walker could not start would starve the lookups
+  for as long as the write-back queue stays full (trace 17), so the turn takes
+  only a slot that the walker takes.
+* Lookup wait during a drain. A held turn can follow a completion frame that
+  the alternation rule forced, so a waiting lookup can be passed over in two
+  frames in a row, once by the completion and once by the walker. The worst
+  wait is then one read slot longer than without turns, and a lookup meets at
+  most one turn, which is what the 2 cycles added to the lookup bounds during a
+  drain in the interface specification allow for.
 
 Counterexamples
 ---------------
@@ -224,6 +261,24 @@ Counts are examples.
      - lookup answer within 8 cycles of its read slot
      - clean entry newer than memory
      - lookup followed by a completion and a scrub write-back of its line
+   * - 15
+     - ``NO_DRAIN_TURN`` (pipeline)
+     - drain turn
+     - drain frame passed over by N + 1 lookup frames in a row
+     - drain under a lookup in every cycle and no completion, ending within
+       the drain bound
+   * - 16
+     - ``DRAIN_TURN_BEFORE_COMPLETION`` (pipeline)
+     - completions ahead of the walker in a turn
+     - credits negative
+     - drain turn with a completion presented and exactly the walker's credits
+       free
+   * - 17
+     - ``TURN_BLOCKS_LOOKUPS`` (pipeline)
+     - the turn takes only a slot that the walker takes
+     - lookup waits past its bound
+     - drain turn while the write-back queue is short of entries, with
+       lookups in every cycle
 
 The traces, in short:
 
@@ -286,6 +341,24 @@ The traces, in short:
     X = 102, and a walker frame in cycle 8 queues 102 and leaves X clean. The
     controller accepts the write in cycle 12. The answer reaches the
     controller in cycle 13 with 101, and the host write stores it over 102.
+15. No completion is in flight and the queue is empty, so the walker may start.
+    Lookups are accepted in cycles 0, 2 and 5, and a drain frame is requested
+    from cycle 1. The lookups read in cycles 2, 4 and 6, and the drain frame
+    loses all three. With the turn, cycle 6 goes to the walker and the third
+    lookup reads in cycle 8. A controller that goes on this way holds the drain
+    off for good.
+16. Completion X is accepted in cycle 0 and reads in cycle 2, and a drain frame
+    is requested from cycle 0. Lookups read in cycles 4 and 6, so cycle 8 is a
+    turn, and a completion is presented in cycle 8. The walker takes the turn
+    ahead of it and reserves both free credits, and the completion is accepted
+    on the registered ``cpl_ready`` in the same cycle. Three credits are now
+    held for a queue of two.
+17. A drain frame is requested, two lookups read and the count reaches the
+    turn. A completion is then accepted and held, and ``mwr_ready`` stays low,
+    so the walker cannot start. The next lookup is kept out of every read slot
+    by the turn and passes its bound of three slots with no frame given to
+    anyone. With the turn limited to slots that the walker takes, the lookup
+    reads in the first slot after the completion.
 
 What the models leave out
 -------------------------
@@ -299,6 +372,12 @@ What the models leave out
   under `Pipeline model`_, which the testbench covers. It models host writes
   only to order lookup answers, and a lookup waits while an answer is pending,
   which matters only for answers later than two cycles.
+* In the pipeline model a drain request falls only when it is granted. The
+  pass over the sets, its restart after a completion and ``cfg_drain_req``
+  falling in mid-pass are left out, and N is 2 in place of 56. The model has at
+  most two lookups in flight, because its controller queue has two places. It
+  therefore also passes with N = 1, and it cannot show the case of the plan in
+  which a lookup with one ahead meets two turns when N is 1.
 * The message model has one way, takes a completion's two slots as one step
   and treats each stop latency as an event of unknown length.
 
@@ -323,17 +402,21 @@ the lines and run on 4 threads, and the variants run on one.
      - time
    * - ``hpt_channel.m``
      - 381,871
-     - 7 s
+     - 5 s
    * - ``hpt_pipe.m``
-     - 1,807,707
-     - 76 s
-   * - 15 variants
+     - 6,337,870
+     - 181 s
+   * - 18 variants
      - 536 to 846,853 each
-     - 142 s together
+     - 261 s together
 
 We also ran larger sizes once, outside ``make model``, and all of them pass.
 The message model ran with three lines (32 s), a queue of three (43 s) and two
-shadow entries (6 s). The pipeline model ran with the lookup answer 3 cycles
-after its read slot as the RTL gives it (82 s), 8 cycles after it (131 s), with
-two shadow entries (80 s), and with one way, a queue of three and ages up to 2
-(28 s).
+shadow entries (6 s). Before the drain turn was added, at 1,807,707 states,
+the pipeline model ran with the lookup answer 3 cycles after its read slot as
+the RTL gives it (82 s), 8 cycles after it (131 s), with two shadow entries
+(80 s), and with one way, a queue of three and ages up to 2 (28 s). With the
+drain turn, in the form that cleared the turn in any frame that the walker
+did not take, it ran with N = 1 (152 s), and as release 1.0, without the turn
+and without the drain invariant (156 s). Those two runs were not repeated with
+the turn held until the walker takes a frame.

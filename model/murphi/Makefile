@@ -11,7 +11,8 @@ MODEL_CFLAGS := -O2 -mcx16
 CHANNEL_VARIANTS := NO_SHADOW SHADOW_ACCEPTED_ONLY WRITES_WAIT_FOR_CPL_READY NO_LOOKUP_STOP_WAIT \
                     NO_FORWARDING UNORDERED_CONTROLLER WALKER_BEFORE_COMPLETION
 PIPE_VARIANTS := NO_CREDIT_RESERVATION NO_SET_BYPASS NO_VICTIM_BYPASS NO_SHADOW \
-                 LOOKUP_WITHOUT_BYPASS WALKER_WITHOUT_BYPASS WALKER_BEFORE_COMPLETION LATE_RESPONSE
+                 LOOKUP_WITHOUT_BYPASS WALKER_WITHOUT_BYPASS WALKER_BEFORE_COMPLETION LATE_RESPONSE \
+                 NO_DRAIN_TURN DRAIN_TURN_BEFORE_COMPLETION TURN_BLOCKS_LOOKUPS
 
 .PHONY: model model-variants
 .SECONDARY: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name) $(MODEL_BUILD)/$(name).c)

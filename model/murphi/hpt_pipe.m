@@ -1,11 +1,12 @@
 -- slice_pipe cycle by cycle on the plan's slot schedule: frames of a read slot
 -- and a write slot, the bypass from the operation ahead, the write-back queue
--- with its sent shadow and credits, and a channel controller that forwards
--- from its write queue. One set of two ways with three lines. Left out are the
--- registered completion port and holding queue of the RTL, its search one
--- cycle after the read slot and its late dequeue of an accepted write, the
--- pseudo-LRU tree, decay, parity, the sampling buffer and power-down. A field
--- is held as its age, the number of updates it is behind the newest.
+-- with its sent shadow and credits, the drain turn, and a channel controller
+-- that forwards from its write queue. One set of two ways with three lines.
+-- Left out are the registered completion port and holding queue of the RTL,
+-- its search one cycle after the read slot and its late dequeue of an accepted
+-- write, the pseudo-LRU tree, decay, parity, the sampling buffer and
+-- power-down. A field is held as its age, the number of updates it is behind
+-- the newest.
 
 const
   LINE_COUNT: 3;
@@ -16,6 +17,8 @@ const
   CONTROLLER_DEPTH: 2;
   RESPONSE_DELAY: 2;              -- cycles from a lookup's read slot to its answer
   LATE_RESPONSE_DELAY: 9;
+  DRAIN_TURN_AFTER: 2;            -- N, 56 in the design
+  LOOKUP_WAIT_LIMIT: 2;           -- read slots a lookup lets pass, and one more for a drain turn
 
   -- rule dropped by VARIANT
   AS_PLANNED: 0;
@@ -27,6 +30,9 @@ const
   WALKER_WITHOUT_BYPASS: 6;
   WALKER_BEFORE_COMPLETION: 7;
   LATE_RESPONSE: 8;
+  NO_DRAIN_TURN: 9;
+  DRAIN_TURN_BEFORE_COMPLETION: 10;
+  TURN_BLOCKS_LOOKUPS: 11;
   VARIANT: AS_PLANNED;
 
 type
@@ -102,6 +108,8 @@ var
   cpl: field_t;
   wlk_req_valid: boolean;
   wlk_req_line: line_t;
+  wlk_req_wait: 0..LOOKUP_WAIT_LIMIT+2;   -- read slots passed since it was presented
+  wlk_req_turns: 0..2;
 
   -- SLICE
   slot: slot_t;
@@ -109,7 +117,12 @@ var
   cpl_in: field_t;
   wlk_in_valid: boolean;          -- accepted lookup waiting for a read slot
   wlk_in_line: line_t;
+  wlk_in_wait: 0..LOOKUP_WAIT_LIMIT+2;
+  wlk_in_turns: 0..2;
   lookup_ran_last: boolean;       -- the last frame was a lookup frame
+  drain_request: boolean;         -- held until a drain frame is granted
+  turn_count: 0..DRAIN_TURN_AFTER;     -- lookup frames in a row under a drain request
+  drain_passed: 0..DRAIN_TURN_AFTER+1; -- frames in a row lost by an eligible drain frame
   answer_valid: boolean;          -- lookup response register
   answer_kind: write_kind_t;
   answer: field_t;
@@ -679,6 +692,8 @@ begin
   end;
   wlk_in_valid := false;
   undefine wlk_in_line;
+  undefine wlk_in_wait;
+  undefine wlk_in_turns;
 end;
 
 -- Writes back every dirty way, as a drain frame does.
@@ -704,11 +719,13 @@ end;
 
 -- CYCLE
 
-procedure cycle(mwr_ready: boolean; walker_request: boolean);
+procedure cycle(mwr_ready: boolean);
 var ready: boolean;
     send: boolean;
     waiting: 0..2;
     frame: frame_t;
+    turn: boolean;
+    walker_ready: boolean;
 begin
   ready := cpl_ready();
 
@@ -734,16 +751,64 @@ begin
 
   if slot = READ_SLOT then
     -- slot arbiter
+    -- A turn keeps the lookup out only of a frame that the walker takes
+    turn := turn_count = DRAIN_TURN_AFTER & VARIANT != NO_DRAIN_TURN;
+    walker_ready := drain_request & !cpl_in_valid & !cpl_valid & free_credits() >= WAYS;
     frame := IDLE_FRAME;
-    if wlk_in_valid & !answer_valid & !(cpl_in_valid & lookup_ran_last) then
+    if turn & drain_request & free_credits() >= WAYS & VARIANT = DRAIN_TURN_BEFORE_COMPLETION then
+      frame := WALKER_FRAME;
+    elsif turn & walker_ready then
+      frame := WALKER_FRAME;
+    elsif wlk_in_valid & !(turn & VARIANT = TURN_BLOCKS_LOOKUPS) & !answer_valid
+          & !(cpl_in_valid & lookup_ran_last) then
       frame := LOOKUP_FRAME;
     elsif cpl_in_valid then
       frame := COMPLETION_FRAME;
-    elsif walker_request & (!cpl_valid | VARIANT = WALKER_BEFORE_COMPLETION)
+    elsif drain_request & (!cpl_valid | VARIANT = WALKER_BEFORE_COMPLETION)
           & free_credits() >= WAYS then
       frame := WALKER_FRAME;
     end;
     lookup_ran_last := frame = LOOKUP_FRAME;
+
+    -- drain turn, held until the walker takes a frame
+    if frame = WALKER_FRAME | !drain_request then
+      turn_count := 0;
+    elsif turn then
+      turn_count := DRAIN_TURN_AFTER;
+    elsif frame = LOOKUP_FRAME then
+      if turn_count < DRAIN_TURN_AFTER then
+        turn_count := turn_count + 1;
+      end;
+    else
+      turn_count := 0;
+    end;
+
+    -- Waits seen by the properties. Each count stops one above its limit, so
+    -- that a variant fails the property and not the range.
+    if !walker_ready | frame = WALKER_FRAME then
+      drain_passed := 0;
+    elsif drain_passed <= DRAIN_TURN_AFTER then
+      drain_passed := drain_passed + 1;
+    end;
+    if wlk_in_valid & frame != LOOKUP_FRAME then
+      if wlk_in_wait <= LOOKUP_WAIT_LIMIT + 1 then
+        wlk_in_wait := wlk_in_wait + 1;
+      end;
+      if turn & frame = WALKER_FRAME & wlk_in_turns < 2 then
+        wlk_in_turns := wlk_in_turns + 1;
+      end;
+    end;
+    if wlk_req_valid then
+      if wlk_req_wait <= LOOKUP_WAIT_LIMIT + 1 then
+        wlk_req_wait := wlk_req_wait + 1;
+      end;
+      if turn & frame = WALKER_FRAME & wlk_req_turns < 2 then
+        wlk_req_turns := wlk_req_turns + 1;
+      end;
+    end;
+    if frame = WALKER_FRAME then
+      drain_request := false;
+    end;
 
     if frame = LOOKUP_FRAME then
       lookup_read();
@@ -798,8 +863,12 @@ begin
   if wlk_req_valid & !wlk_in_valid then
     wlk_in_valid := true;
     wlk_in_line := wlk_req_line;
+    wlk_in_wait := wlk_req_wait;
+    wlk_in_turns := wlk_req_turns;
     wlk_req_valid := false;
     undefine wlk_req_line;
+    undefine wlk_req_wait;
+    undefine wlk_req_turns;
   end;
 
   -- Covered are the completions presented or accepted by now whose read
@@ -840,12 +909,19 @@ begin
   undefine cpl;
   wlk_req_valid := false;
   undefine wlk_req_line;
+  undefine wlk_req_wait;
+  undefine wlk_req_turns;
   slot := READ_SLOT;
   cpl_in_valid := false;
   undefine cpl_in;
   wlk_in_valid := false;
   undefine wlk_in_line;
+  undefine wlk_in_wait;
+  undefine wlk_in_turns;
   lookup_ran_last := false;
+  drain_request := false;
+  turn_count := 0;
+  drain_passed := 0;
   answer_valid := false;
   undefine answer_kind;
   undefine answer;
@@ -884,8 +960,21 @@ ruleset line: line_t do
   begin
     wlk_req_valid := true;
     wlk_req_line := line;
+    wlk_req_wait := 0;
+    wlk_req_turns := 0;
     lookups_out := lookups_out + 1;
   end;
+end;
+
+-- WALKER
+-- Every request is a drain request. A scrub frame is the case of a request
+-- raised just before the frame that grants it, so it needs no rule of its own.
+
+rule "walker requests a drain frame"
+  !drain_request
+==>
+begin
+  drain_request := true;
 end;
 
 -- in order for each line
@@ -912,12 +1001,12 @@ end;
 
 -- CLOCK
 
-ruleset mwr_ready: boolean; walker_request: boolean do
+ruleset mwr_ready: boolean do
   rule "clock edge"
     true
   ==>
   begin
-    cycle(mwr_ready, walker_request);
+    cycle(mwr_ready);
   end;
 end;
 
@@ -952,6 +1041,20 @@ invariant "clean entry matches what lies below it"
     clean_holder(line) -> downstream(line) = 0
   end;
 
+invariant "an eligible drain frame waits at most N lookup frames"
+  drain_passed <= DRAIN_TURN_AFTER;
+
+invariant "a lookup meets at most one drain turn"
+  (wlk_req_valid -> wlk_req_turns <= 1) & (wlk_in_valid -> wlk_in_turns <= 1);
+
+-- A late answer holds the next lookup back by design.
+invariant "a lookup waits within its bound"
+  VARIANT = LATE_RESPONSE
+  | (wlk_req_valid -> wlk_req_wait <= LOOKUP_WAIT_LIMIT + wlk_req_turns)
+    & (wlk_in_valid -> wlk_in_wait <= LOOKUP_WAIT_LIMIT + wlk_in_turns);
+
+-- A drain request falls only when it is granted, so this also shows that the
+-- drain frame can always be granted.
 liveness "pipeline goes quiet"
-  !cpl_valid & !cpl_in_valid & !wlk_req_valid & !wlk_in_valid & !answer_valid
+  !cpl_valid & !cpl_in_valid & !wlk_req_valid & !wlk_in_valid & !answer_valid & !drain_request
   & current.kind = NONE & ahead.kind = NONE & wbq_count = 0 & controller_count = 0;
