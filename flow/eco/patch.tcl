@@ -43,6 +43,53 @@ foreach inst [$block getInsts] {
   dict set released_places [$inst getName] [$inst getLocation]
 }
 
+# CHAINS
+# Each released chain from its scan input, through SI pins and the buffers on the way
+proc next_flops {net} {
+  set found {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port]} {
+    continue
+  }
+  set flops {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set next [next_flops $net]
+    if {[llength $next] != 1} {
+      break
+    }
+    set flop [lindex $next 0]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  dict set chains $port $flops
+  puts $out "released scan chain $port: [llength $flops] flops"
+}
+
 # FILLERS
 # They come back in the final stage
 set fillers 0
@@ -104,7 +151,7 @@ proc patch_net {spec} {
       set iterm [$inst findITerm $second]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block ${first}_$second]
+        set net [odb::dbNet_create $::block [regsub -all {[^A-Za-z0-9_.$]+} [$inst getName]_$second _]]
         $iterm connect $net
       }
     }
@@ -298,18 +345,14 @@ foreach {inst clock_twins} $new_registers {
 }
 
 # SCAN
-# A new register goes into the chain just ahead of the nearest released scan flop
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[dict exists $released_insts [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
-    lappend scan_flops $inst
-  }
-}
+# A new register goes into the shortest chain, just ahead of the released scan flop of that chain nearest to
+# it, so that the chains stay balanced
 foreach {inst clock_twins} $new_registers {
+  set shortest [lindex [lsort -integer -index 1 [lmap {port flops} $chains {list $port [llength $flops]}]] 0 0]
   lassign [$inst getLocation] x y
   set best {}
   set nearest NULL
-  foreach flop $scan_flops {
+  foreach flop [dict get $chains $shortest] {
     lassign [$flop getLocation] flop_x flop_y
     set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
     if {$best eq {} || $distance < $best} {
@@ -322,11 +365,15 @@ foreach {inst clock_twins} $new_registers {
   [$inst findITerm SI] connect $shift_in
   set shift_out [[$inst findITerm QN] getNet]
   if {$shift_out eq "NULL"} {
-    set shift_out [odb::dbNet_create $block [$inst getName]_QN]
+    set shift_out [odb::dbNet_create $block [regsub -all {[^A-Za-z0-9_.$]+} [$inst getName]_QN _]]
     [$inst findITerm QN] connect $shift_out
   }
   [$nearest findITerm SI] connect $shift_out
-  puts $out "scan: [$inst getName] ahead of [$nearest getName]"
+  dict lappend chains $shortest $inst
+  puts $out "scan: [$inst getName] in chain $shortest, ahead of [$nearest getName]"
+}
+foreach {port flops} $chains {
+  puts $out "scan chain $port: [llength $flops] flops"
 }
 
 global_connect
