@@ -12,9 +12,29 @@ These notes give what a chip integrator needs around the block: pins, clocks and
 resets, the supply sequence, the rules the channel controller must keep, the port
 budgets, test access and the delivered views. The behaviour at the ports is
 specified in the Fortore-HPT interface specification, and the inside in the
-Fortore-HPT design plan. Figures said to come from the build are those of the
-build of commit f1d74a9, whose sign-off runs are recorded in the run record
-Closure of both levels on one commit.
+Fortore-HPT design plan. Two releases exist. Release 1.0 is the build of
+commit f1d74a9, whose sign-off runs are recorded in the run record Closure of
+both levels on one commit. Release 1.1 is release 1.0 with ECO 1, the drain
+turn, patched into the routed slice (run record ECO 1), and it is the one
+handed off now. Figures said to come from the build are those of release 1.0
+unless release 1.1 is named.
+
+What changes for the chip in release 1.1:
+
+- A power-down ends within 31,000 cycles of the request whatever the lookup
+  rate (interface specification, section Drain). In release 1.0 a controller
+  that presents lookups above its line rate held it in draining for as long as
+  it did so.
+- While a drain runs, a lookup can wait one frame for a drain turn, so it is
+  answered within 9 cycles with no lookup ahead and 13 with one or more ahead,
+  against 7 and 11 outside a drain. A controller that keeps rule C8 never meets
+  a drain turn and keeps 7 and 11.
+- Rule C8 no longer bounds a power-down. It bounds the scrub pass and the
+  lookup latency during a drain.
+- Each slice has 7 more flops (the turn counter), so its scan chains hold 2,767
+  and 2,766 flops.
+- Pins, outline, port budgets, clocks, power grid and the top's own layout are
+  unchanged.
 
 
 Outline and pins
@@ -291,7 +311,10 @@ Power-down, from tracking:
    cycles in a row.
 
 The drain's length depends on the traffic. The bench measures 1,636 to 3,743
-cycles without lookups (design plan, section Other margins). The switch must
+cycles without lookups (design plan, section Other margins). In release 1.1 a
+power-down under a lookup in every cycle at every slice reaches off within
+31,000 cycles, and the bench measures 30,449 with an epoch tick late in the
+drain. The switch must
 keep these timings:
 
 - ``hp_power_good`` high only while VDD_HP is within its operating range.
@@ -352,10 +375,12 @@ governs.
        is low.
    * - C8
      - presents completions and lookups together at no more than the
-       subchannel's line rate of one line per 2.036 cycles.
+       subchannel's line rate of one line per 2.036 cycles over any window.
 
 The protocol models lose a field or hang when C1, C2, C4 or C5 is dropped. C8
-only bounds the scrub and drain times.
+only bounds the scrub time, and in release 1.0 the drain time too. In release
+1.1 a controller above it meets drain turns during a drain, which lengthen its
+lookups by one frame.
 
 
 Port budgets
@@ -461,7 +486,7 @@ between VDD_HP and VDD, and the slice chains leave through clamps, which
      - contents
    * - 2 *i*, 2 *i* + 1
      - ``core_clk``
-     - 2,763 each
+     - 2,767 and 2,766 (release 1.0: 2,763 each)
      - slice *i*, its two chains
    * - 16 to 19
      - ``core_clk``
@@ -586,10 +611,11 @@ the build of f1d74a9, on which both levels are signed off with no listed miss.
 Finding B6 is that of the Fortore-HPT design review, section Findings of the
 build.
 
-- Lookups above the line rate hold a power-down in draining (review finding
-  B6). The walker starts a drain frame only with no lookup waiting, so a
-  controller that presents a lookup in every cycle keeps the slices in draining
-  for as long as it does so. Nothing is lost, and rule C8 excludes the case.
+- In release 1.0 only: lookups above the line rate hold a power-down in
+  draining (review finding B6). The walker starts a drain frame only with no
+  lookup waiting, so a controller that presents a lookup in every cycle keeps
+  the slices in draining for as long as it does so. Nothing is lost, and rule
+  C8 excludes the case. Release 1.1 closes it with ECO 1.
 - Four mutants of the top's draw survive the bench (86.7% caught, against 85%):
   the heap's insert event and a slice's ``bist_start`` without their reset
   values, which only a core reset of a single cycle could show (the interface

@@ -170,7 +170,7 @@ $(ECO_CHECKS)/hpt_top/scan_chains.json: $(ECO_TOP)/6_final.odb $(ECO_CHECKS)/hpt
 	  FINAL_DB=$(ECO_TOP)/6_final.odb FLOW_BUILD=$(E))
 
 eco-scan: $(ECO_CHECKS)/hpt_slice/scan_chains.json $(ECO_CHECKS)/hpt_top/scan_chains.json
-	$(foreach level,hpt_slice hpt_top,python3 scripts/check_scan_shift.py $(ECO_CHECKS)/$(level)/scan_chains.json \
+	$(foreach level,hpt_slice hpt_top,env CHECKS_WORK=$(ECO_CHECKS) python3 scripts/check_scan_shift.py $(ECO_CHECKS)/$(level)/scan_chains.json \
 	  --files $(ECO_CHECKS)/$(level)/scan_netlist.f &&) true
 
 $(ECO_TOP)/flat/%.rpt: $(addprefix $(ECO_TOP)/6_final.,odb v spef) $(addprefix $(ECO_SLICE)/6_final.,odb v spef) \
