@@ -9,3 +9,6 @@ integrated_flow,d809530,hpt_slice,6_final,38.5,0,10.89,0,0,,35715,clean build; s
 integrated_flow,d809530,hpt_top,6_final,32.52,0,7.45,0,0,,50831,clean build; sign-off setup +27.2 hold +5.0
 second_signoff,7a85e12,hpt_slice,signoff,51.9,,9.1,0,0,4989.4,,whole run SIGNOFF PASS; IR 0.21%; mutants 96.7%
 second_signoff,7a85e12,hpt_top,signoff,30.0,,4.1,1,0,,51383,split runs; gatesim and IR fail; mutants 80%
+eco1,407eda6,hpt_slice,eco_5_1,,,,0,,,,ECO patch on release 1.0's routed slice: 269 cones; 704 cells added; 500 removed; 0 moved
+eco1,407eda6,hpt_slice,6_final,32.02,0,9.3,0,0,,35999,ECO after incremental routing; 1177 nets with changed pins
+eco1,407eda6,hpt_slice,signoff,49.8,,9.1,0,0,5007.9,35999,whole run SIGNOFF PASS; IR 0.226%; 29.44 mW; mutants 96.7%; drain 30449 cycles

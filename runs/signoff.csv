@@ -15,6 +15,24 @@ hpt_slice,setup_slack_ns,0.051866
 hpt_slice,synth_cells,31296
 hpt_slice,timed_endpoints,34494
 hpt_slice,wire_length_um,225541
+hpt_slice-eco1,bench_cpl_per_kcycle,500
+hpt_slice-eco1,bench_cycles,147096
+hpt_slice-eco1,bench_drain_lookup_latency_max,9
+hpt_slice-eco1,bench_drain_power_down_cycles,30449
+hpt_slice-eco1,bench_power_window_end_ns,118879
+hpt_slice-eco1,bench_power_window_start_ns,115311
+hpt_slice-eco1,cell_area_um2,5007.94
+hpt_slice-eco1,core_area_um2,12518.7
+hpt_slice-eco1,die_area_um2,12518.7
+hpt_slice-eco1,excepted_endpoints,0
+hpt_slice-eco1,exceptions,7
+hpt_slice-eco1,hold_slack_ns,0.009092
+hpt_slice-eco1,period_ns,0.892857
+hpt_slice-eco1,power_mw,29.4397
+hpt_slice-eco1,setup_slack_ns,0.049764
+hpt_slice-eco1,synth_cells,31353
+hpt_slice-eco1,timed_endpoints,34536
+hpt_slice-eco1,wire_length_um,243969
 hpt_top,bench_cpl_per_kcycle,500
 hpt_top,bench_cycles,147096
 hpt_top,bench_power_window_end_ns,118879
@@ -33,3 +51,23 @@ hpt_top,setup_slack_ns,0.029957
 hpt_top,synth_cells,36220
 hpt_top,timed_endpoints,71552
 hpt_top,wire_length_um,323101
+hpt_top-eco1,bench_cpl_per_kcycle,500
+hpt_top-eco1,bench_cycles,147096
+hpt_top-eco1,bench_drain_lookup_latency_max,9
+hpt_top-eco1,bench_drain_power_down_cycles,30449
+hpt_top-eco1,bench_power_window_end_ns,118879
+hpt_top-eco1,bench_power_window_start_ns,115311
+hpt_top-eco1,cell_area_um2,6162.02
+hpt_top-eco1,core_area_um2,136267
+hpt_top-eco1,die_area_um2,136267
+hpt_top-eco1,excepted_endpoints,28729
+hpt_top-eco1,exceptions,36
+hpt_top-eco1,hold_slack_ns,0.010175
+hpt_top-eco1,max_delays_ns,35.8929
+hpt_top-eco1,multicycles,3
+hpt_top-eco1,period_ns,0.892857
+hpt_top-eco1,power_mw,291.567
+hpt_top-eco1,setup_slack_ns,0.027315
+hpt_top-eco1,synth_cells,36122
+hpt_top-eco1,timed_endpoints,71546
+hpt_top-eco1,wire_length_um,323101
