@@ -1159,3 +1159,8 @@ Three RTL changes followed the freeze, each with its reason:
 The outline is unchanged. Both levels are signed off on the build of commit
 f1d74a9, with no listed miss, as the run records Closure of both levels on one
 commit and Release 1.0 give.
+
+Release 1.1 adds ECO 1 (section ECO 1: drain turn) as patches in ``eco/`` and a
+stage on the routed slice. The sources in ``rtl/`` stay those of release 1.0,
+and the outline, pins and power grid are unchanged. Both ECO levels are signed
+off on the ECO build (run records ECO 1 and Release 1.1).

@@ -75,8 +75,12 @@ check-handoff: check-upf $(foreach level,$(HANDOFF_LEVELS),check-views-$(level) 
 MANIFEST = $(HANDOFF)/MANIFEST.txt
 reading_lines = grep -HnE '^[[:space:]]*(source|read_sdc|include)\b'
 report_verdict := python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
-report_input := python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
-  print(" ".join(value for key, value in inputs.items() if key.endswith(sys.argv[2])))'
+# A report lists the inputs it read. The one at the handed-off path counts; without it, any of the same level and
+# file name (a report from another folder). An ECO's report also lists the frozen start of the same name.
+report_input := python3 -c 'import json, os, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+  path, suffix = sys.argv[2], "/" + "/".join(sys.argv[2].split("/")[-2:]); \
+  same = [v for k, v in inputs.items() if os.path.realpath(k) == os.path.realpath(path)]; \
+  print(" ".join(same or [v for k, v in inputs.items() if k.endswith(suffix)]))'
 
 handoff-manifest:
 	@test -d $(HANDOFF) || { echo "hand-off: $(HANDOFF) is missing"; exit 1; }
@@ -108,7 +112,7 @@ handoff-manifest:
 	  verdict=$$($(report_verdict) $$report 2> /dev/null) || verdict="unreadable"; \
 	  same=; other=; \
 	  for pair in 6_final.gds:$(HANDOFF)/$$level/$$level.gds 6_final.def:$$folder/6_final.def; do \
-	    listed=$$($(report_input) $$report /$$level/$${pair%%:*} 2> /dev/null); \
+	    listed=$$($(report_input) $$report $$folder/$${pair%%:*} 2> /dev/null); \
 	    test -n "$$listed" || continue; \
 	    if [ "$$listed" = "$$(sha256sum < $${pair#*:} | cut -d ' ' -f 1)" ]; then \
 	      same="$$same $${pair%%:*}"; \
