@@ -245,7 +245,7 @@ signoff-hpt_top-eco1: eco signoff-hpt_slice-eco1
 	$(SIGNOFF) run signoff/hpt_top_eco1.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_top-eco1
 
 signoff: signoff-hpt_slice signoff-hpt_top check check-routed flow-check own-checks ir-budget exceptions check-flat netlist-sims handoff \
-  signoff-hpt_slice-eco1 signoff-hpt_top-eco1 eco-checks eco-handoff
+  signoff-hpt_slice-eco1 signoff-hpt_top-eco1 eco-checks eco-handoff survivor-proofs
 
 # The top's bump feed points for the IR analysis, from its routed mesh
 bumps: $(B)/hpt_top/6_final.odb
@@ -300,3 +300,4 @@ include scripts/flat_timing.mk
 include tools/equivalence.mk
 include tools/eco.mk
 include scripts/eco.mk
+include scripts/survivors.mk
