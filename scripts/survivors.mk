@@ -19,7 +19,7 @@ SURVIVOR_SOURCES := rtl/hpt_pkg.sv rtl/hpt_sync.sv rtl/hpt_reset_sync.sv rtl/top
 # reset and ABC then checks the inductive step on the same model (induction).
 SURVIVOR_JOBS := heap_event heap_event_short_reset mbist_element mbist_element_start \
   slice_bist_start slice_bist_release slice_bist_any_start slice_bist_short_reset \
-  regfile_read regfile_read_low
+  regfile_read regfile_read_low slice_mbist_finish slice_mbist_any_read
 
 job_heap_event := heap event heap_event_reset top_heap.sv induction
 job_heap_event_short_reset := heap event_short_reset heap_event_reset top_heap.sv counterexample
@@ -31,6 +31,8 @@ job_slice_bist_any_start := slice_bist any_start slice_bist_start_reset slice_ct
 job_slice_bist_short_reset := slice_bist short_reset slice_bist_start_reset slice_ctrl.sv counterexample
 job_regfile_read := heap read_enable regfile_read_enable top_heap.sv induction
 job_regfile_read_low := heap read_enable_low regfile_read_enable_low top_heap.sv counterexample
+job_slice_mbist_finish := slice_mbist finish_hold slice_mbist_finish_hold slice_mbist.sv proof
+job_slice_mbist_any_read := slice_mbist any_read slice_mbist_finish_hold slice_mbist.sv counterexample
 
 job_field = $(word $(2),$(job_$(1)))
 
