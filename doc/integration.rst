@@ -618,10 +618,16 @@ build.
   C8 excludes the case. Release 1.1 closes it with ECO 1.
 - Four mutants of the top's draw survive the bench (86.7% caught, against 85%):
   the heap's insert event and a slice's ``bist_start`` without their reset
-  values, which only a core reset of a single cycle could show (the interface
-  asks for 8), the top BIST engine's element order while idle, and a
-  register-file read enable stuck at 1. We read them as unobservable at the
-  ports, without a proof.
+  values, which only a core reset shorter than the interface's 8 cycles could
+  show, the top BIST engine's element order while idle, and a register-file
+  read enable stuck at 1. Formal proofs show each unobservable wherever the
+  chip reads it (``make survivor-proofs``).
+- Four survivors of the top's control draw (75% caught, against 70%) are
+  observable, and the bench has no test for them: a way parity error on a
+  valid line, the sampling buffer refilled after a slice reset in mid-traffic,
+  ``sts_wlk_idle`` while a lookup is in the compare slot, and the LRU order
+  over more than four lines of one set. The interface does not state which
+  invalid sampling entry a new page takes, nor the replacement order.
 - The static IR drop of the top's VSS is 1.71% against its 1.8% share, at the
   level-7 heap register files, where the margin is smallest. A change of the
   west column's grid or bumps needs a new IR run.

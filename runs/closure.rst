@@ -315,12 +315,41 @@ of the draw over all modules, with what we found for each:
   1's read data only in the cycle after it read that bank at that address, so
   the extra reads give data that nothing uses.
 
-These are our reading of the RTL, not proofs. The sign-off command's analysis
-did not decide them. Among the control survivors, ``slice_mbist.sv:87`` in
-slice 7 stuck as the condition of the address step changes only the engine's
-next state after its finish, so it reads address 0xff on an idle SRAM until
-``mbist_en`` falls; done comes on time and no port, register or memory shows
-it.
+These were our reading of the RTL. The sign-off command's analysis did not
+decide them. Each now has a proof (``make survivor-proofs``, the folder of
+survivor proofs): a miter of the original and the mutated RTL from one power-on
+state through a core reset of at least 8 cycles, with the outputs compared
+wherever the chip reads them. The heap's two proofs close by induction and the
+other two by PDR, and each proof has a run on a bad input that must give a
+counterexample. One reading above was too narrow: the ``bist_start`` mutant is
+shown by a core reset of 2 cycles as well, still below the interface's 8.
+
+The control draw has five survivors. ``slice_mbist.sv:87`` in slice 7, stuck as
+the condition of the address step, keeps the engine reading address 0xff after
+its finish until ``mbist_en`` falls; done comes on time, and a proof of the same
+kind shows that no port, register or memory sees it. The other four are
+observable, and the bench lacks the test for each. Short simulations of one
+slice, original and mutant, showed them; the bench is unchanged in this
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - survivor
+     - what shows it
+   * - ``slice_pipe.sv:432``, way errors left out of ``update_parity``
+     - a parity error on a valid way under traffic (a memory error, not port
+       stimulus): the design counts PARITY, the mutant does not
+   * - ``slice_sample.sv:153``, one entry's count kept through the slice reset
+     - a refill of the sampling buffer after a reset in mid-traffic with a tie
+       among equal counts: a different page is dropped and forwarded
+   * - ``slice_pipe.sv:596``, compare and update slots left out of the walker's
+       in-flight flag
+     - ``sts_wlk_idle`` rises while a lookup is still in the compare slot
+   * - ``slice_pipe.sv:518``, the LRU bits never loaded
+     - more than four lines cycled through one set: other lines are written
+       back and CPL_MISS differs
 
 
 Worst paths
@@ -426,8 +455,9 @@ Failed or unchecked
   table had no slice current, because the slices' power comes from the
   slice's own run of the same build; those rows say so. The layer-halving
   runs changed the scratch copy's resistances only and are no sign-off figure.
-- The four survivors of the top's draw over all modules, and the slice 7
-  address-step survivor of the control draw, rest on our reading of the RTL;
-  no proof or test shows them unobservable.
+- Four survivors of the top's control draw are observable and have no test in
+  the bench: the slice's parity event, the sampling buffer's reset, the
+  walker-idle status and the LRU update. The mutants check passes at 75%
+  against 70% with them.
 - DRC at the top ran on 281 of its 1,404 windows, as the sign-off command
   samples them.
