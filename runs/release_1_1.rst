@@ -3,55 +3,56 @@ Release 1.1
 
 Release 1.1 is release 1.0 (the build of f1d74a9) with ECO 1, the drain turn,
 patched into the routed slice (run record ECO 1). The top's own layout is
-release 1.0's, byte for byte, and takes the ECO's slice views and GDS. The ECO
-build was made from the stage of commit 407eda6.
+release 1.0's, byte for byte, and takes the ECO's slice views and GDS. The
+figures below come from one ``make signoff`` on a clean clone of commit
+d001c6a, which built both releases.
 
 Commands
 --------
 
-The ECO was built and signed off on the release 1.0 build already in the build
-area, whose stages the content stamps left as they were::
+The release was built and signed off in one run from a clean clone of commit
+d001c6a, with ``build/`` an empty folder::
 
-    make eco THREADS=8
-    signoff run signoff/hpt_slice_eco1.toml --record -j 8 --out build/signoff/hpt_slice-eco1
-    signoff run signoff/hpt_top_eco1.toml --record -j 9 --out build/signoff/hpt_top-eco1
-    make eco-checks
-    make eco-handoff
-    signoff run signoff/hpt_slice.toml --release -j 4 --out build/signoff/hpt_slice.release
+    make -k signoff THREADS=8 SIGNOFF_JOBS=8
 
-The slice's ECO run took 46 minutes and the top's 70, beside other runs.
-
-``make signoff`` now runs release 1.0's two levels and the ECO's two with
-``--release``, every own check of both builds and both hand-offs. It was not
-run from a clean checkout for this release: the four sign-off runs alone take
-about three and a half hours one after another. The ECO's runs used
-``--record``, which the command refuses together with ``--release``, so that
-the next ``--release`` run compares their figures with ``runs/signoff.csv``.
-Release 1.0's slice ran again with ``--release`` on its build and passed.
-Release 1.0's top was not run again with ``--release``.
+It took 3 h 23 min of wall clock (21:22 to 00:45 UTC, 17 GB peak) and exited
+0. It built release 1.0's two levels from RTL to GDS, signed each off with
+``--release``, ran every own check of release 1.0 and its hand-off, then the
+ECO stage on the routed slice, the ECO's two sign-off runs with ``--release``,
+the ECO's own checks and its hand-off. The ECO's figures first came from runs
+with ``--record`` on the build of commit 407eda6 (ECO 1's run record). This
+run compared every figure with ``runs/signoff.csv`` and found them equal.
 
 Sign-off
 --------
 
-::
+From the run's log::
 
-    SIGNOFF PASS hpt_slice: 29 passed                  release 1.0, whole run on f1d74a9
-    SIGNOFF PASS hpt_top: 30 passed                    release 1.0, whole run on f1d74a9
     SIGNOFF PASS hpt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-                                                       release 1.0's slice again, with --release
-    SIGNOFF PASS hpt_slice-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS hpt_top-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS hpt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS hpt_slice-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hpt_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+    hpt_top        PASS  record   20 of 20 items passed
+    hpt_slice-eco1 PASS  frozen    5 of 5 items passed
+                   PASS  goals     4 of 4 items passed
+                   PASS  record   20 of 20 items passed
+    hpt_top-eco1   PASS  frozen    3 of 3 items passed
+                   PASS  goals     4 of 4 items passed
+                   PASS  levels    1 of 1 items passed
+                   PASS  record   22 of 22 items passed
 
     hpt_top-eco1 figures: setup_slack_ns=0.027315 hold_slack_ns=0.010175 power_mw=291.57
         bench_drain_power_down_cycles=30449 bench_drain_lookup_latency_max=9
-    PASS  goals    4 of 4 items passed       drain power-down at most 31,000, lookup latency at most 13
-    PASS  levels   1 of 1 items passed       hpt_slice-eco1 on this GDS and RTL
 
-``signoff/pending`` is empty. ``record`` wrote the ECO levels' figures into
-``runs/signoff.csv`` and compared nothing.
+The goals are a drain power-down of at most 31,000 cycles and a lookup latency
+during a drain of at most 13. ``signoff/pending`` is empty.
 
 Own checks on the ECO's final netlists
 --------------------------------------
+
+Each result below is from the run on d001c6a and equals that of the ECO's
+first build on 407eda6.
 
 .. list-table::
    :header-rows: 1
@@ -78,16 +79,29 @@ Own checks on the ECO's final netlists
    * - UPF, views and hand-off constraints read back
      - pass: UPF, views of both levels, and 21 hand-off SDCs read back within 1 ps
 
+Mutant survivors
+----------------
+
+The ECO's top draw on the patched RTL leaves the same nine survivors as
+release 1.0's, at shifted lines of ``slice_pipe.sv``. ``make survivor-proofs``
+proves the four of the draw over all modules and the BIST address step of the
+control draw unobservable, and shows each proof failing on a bad case (12 jobs,
+6 min 16 s at ``-j3`` on a clean clone of 3b6b1b0). The other four control
+survivors are observable and the bench has no test for them (run record
+Closure of both levels on one commit, section Mutants at the top). Their
+modules are the same in both releases, except for ``slice_pipe``, whose two
+survivors were shown on release 1.0's RTL only.
+
 Hand-off
 --------
 
-``make eco-handoff`` wrote ``build/eco1/handoff`` and ran its checks, all
-passing. The first manifest step refused, because the slice's ECO report also
-lists its frozen start, release 1.0's ``6_final.def``, under the same level and
-file name. The manifest now counts the input at the handed-off path first, and
-the manifest step alone ran again on the same hand-off, with a working tree
-that held this record uncommitted::
+The same run wrote both hand-offs with a clean working tree at d001c6a:
+release 1.0's in ``build/handoff`` and release 1.1's, which is handed off now,
+in ``build/eco1/handoff``. Each manifest names the commit and its sign-off
+runs, and every check passed::
 
+    Commit: d001c6a567ab6ad3239a3dca37bb9fb54f5cac6e
+    Working tree: clean
     Sign-off runs
       hpt_slice: signed off, build/signoff/hpt_slice-eco1/report.json says PASS for this 6_final.gds 6_final.def
       hpt_top: signed off, build/signoff/hpt_top-eco1/report.json says PASS for this 6_final.gds 6_final.def
