@@ -12,3 +12,7 @@ second_signoff,7a85e12,hpt_top,signoff,30.0,,4.1,1,0,,51383,split runs; gatesim 
 eco1,407eda6,hpt_slice,eco_5_1,,,,0,,,,ECO patch on release 1.0's routed slice: 269 cones; 704 cells added; 500 removed; 0 moved
 eco1,407eda6,hpt_slice,6_final,32.02,0,9.3,0,0,,35999,ECO after incremental routing; 1177 nets with changed pins
 eco1,407eda6,hpt_slice,signoff,49.8,,9.1,0,0,5007.9,35999,whole run SIGNOFF PASS; IR 0.226%; 29.44 mW; mutants 96.7%; drain 30449 cycles
+release_1_1_clean,d001c6a,hpt_slice,signoff,51.9,,9.1,0,0,4989.4,35795,make signoff on a clean clone; --release; SIGNOFF PASS 29; figures equal to f1d74a9
+release_1_1_clean,d001c6a,hpt_top,signoff,30.5,,10.2,0,0,6162,51034,make signoff on a clean clone; --release; SIGNOFF PASS 30; record 20 of 20 equal
+release_1_1_clean,d001c6a,hpt_slice-eco1,signoff,49.8,,9.1,0,0,5007.9,35999,make signoff on a clean clone; --release; SIGNOFF PASS 30; record 20 of 20 equal to 407eda6
+release_1_1_clean,d001c6a,hpt_top-eco1,signoff,27.3,,10.2,0,0,6162,51034,make signoff on a clean clone; --release; SIGNOFF PASS 31; record 22 of 22 equal to 407eda6
