@@ -110,8 +110,8 @@ runs, and every check passed::
 Continuous integration
 ----------------------
 
-``.ci/run`` passed on a clean clone of 92429c9 with an empty HOME, in 50
-minutes on a machine that ran two sign-off runs beside it (release 1.0's CI
-took 25 minutes alone). It runs the ECO stage through detailed routing and the
-top's bench on the patched RTL. The commits after 92429c9 change the top's
-frozen table, an own check of the ECO, the tools README and the records.
+``.ci/run`` passed on a clean clone of 5347e57 with an empty HOME in 29
+minutes (1,718 s), beside the proofs of mutant survivors. It runs the flow of
+both levels and the ECO stage through detailed routing, and the top's bench on
+the patched RTL. The commits after 5347e57 change records, the tools README and
+the survivor proofs, which CI does not run.
