@@ -205,3 +205,8 @@ Failed or unchecked
 - Two runs of the protocol model with the first form of the turn (N = 1 and
   release 1.0 without the drain invariant) were not repeated with the held
   turn.
+- The ECO's draws leave the survivors of release 1.0's at shifted lines, and
+  the slice's draw two more in the write-back queue's shadow count, which
+  short simulations show observable. The slice bench has no test for them
+  (the folder of survivor proofs, section Survivors of the slice's own
+  draws).
