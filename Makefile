@@ -245,7 +245,8 @@ signoff-hpt_top-eco1: eco signoff-hpt_slice-eco1
 	$(SIGNOFF) run signoff/hpt_top_eco1.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_top-eco1
 
 signoff: signoff-hpt_slice signoff-hpt_top check check-routed flow-check own-checks ir-budget exceptions check-flat netlist-sims handoff \
-  signoff-hpt_slice-eco1 signoff-hpt_top-eco1 eco-checks eco-handoff survivor-proofs
+  signoff-hpt_slice-eco1 signoff-hpt_top-eco1 eco-checks eco-handoff survivor-proofs \
+  check-slice-gaps
 
 # The top's bump feed points for the IR analysis, from its routed mesh
 bumps: $(B)/hpt_top/6_final.odb
@@ -281,7 +282,7 @@ unit-tests:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests
 
 test: unit-tests flow flow-check check early function-checks equiv check-reset check-power check-clamps \
-  check-scan netlist-sims check-flat check-routed eco-ci
+  check-scan netlist-sims check-flat check-routed eco-ci check-slice-gaps
 
 ci: test
 
@@ -301,3 +302,4 @@ include tools/equivalence.mk
 include tools/eco.mk
 include scripts/eco.mk
 include scripts/survivors.mk
+include scripts/slice_gaps.mk
