@@ -623,11 +623,13 @@ build.
   read enable stuck at 1. Formal proofs show each unobservable wherever the
   chip reads it (``make survivor-proofs``).
 - Four survivors of the top's control draw (75% caught, against 70%) are
-  observable, and the bench has no test for them: a way parity error on a
-  valid line, the sampling buffer refilled after a slice reset in mid-traffic,
-  ``sts_wlk_idle`` while a lookup is in the compare slot, and the LRU order
-  over more than four lines of one set. The interface does not state which
-  invalid sampling entry a new page takes, nor the replacement order.
+  observable, and the sign-off bench has no test for them: a way parity error
+  on a valid line, the sampling buffer refilled after a slice reset in
+  mid-traffic, ``sts_wlk_idle`` while a lookup is in the compare slot, and the
+  LRU order over more than four lines of one set. The own slice tests
+  (``make check-slice-gaps``) now check the last two; the first two have no
+  test. The interface does not state which invalid sampling entry a new page
+  takes, nor the replacement order.
 - The static IR drop of the top's VSS is 1.71% against its 1.8% share, at the
   level-7 heap register files, where the margin is smallest. A change of the
   west column's grid or bumps needs a new IR run.

@@ -328,9 +328,11 @@ The control draw has five survivors. ``slice_mbist.sv:87`` in slice 7, stuck as
 the condition of the address step, keeps the engine reading address 0xff after
 its finish until ``mbist_en`` falls; done comes on time, and a proof of the same
 kind shows that no port, register or memory sees it. The other four are
-observable, and the bench lacks the test for each. Short simulations of one
-slice, original and mutant, showed them; the bench is unchanged in this
-release.
+observable, and the sign-off bench lacks the test for each. Short
+simulations of one slice, original and mutant, showed them. The sign-off bench
+is unchanged in this release; the own slice tests (``make check-slice-gaps``)
+catch the walker-idle and LRU mutants, and the parity and sampling-reset
+mutants have no test.
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +458,9 @@ Failed or unchecked
   slice's own run of the same build; those rows say so. The layer-halving
   runs changed the scratch copy's resistances only and are no sign-off figure.
 - Four survivors of the top's control draw are observable and have no test in
-  the bench: the slice's parity event, the sampling buffer's reset, the
-  walker-idle status and the LRU update. The mutants check passes at 75%
+  the sign-off bench: the slice's parity event, the sampling buffer's reset,
+  the walker-idle status and the LRU update. The own slice tests catch the
+  last two. The mutants check passes at 75%
   against 70% with them.
 - DRC at the top ran on 281 of its 1,404 windows, as the sign-off command
   samples them.

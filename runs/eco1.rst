@@ -207,6 +207,7 @@ Failed or unchecked
   turn.
 - The ECO's draws leave the survivors of release 1.0's at shifted lines, and
   the slice's draw two more in the write-back queue's shadow count, which
-  short simulations show observable. The slice bench has no test for them
-  (the folder of survivor proofs, section Survivors of the slice's own
-  draws).
+  short simulations show observable. The sign-off slice bench has no test
+  for them; the own slice tests (``make check-slice-gaps``) catch both on the
+  patched RTL (the folder of survivor proofs, section Survivors of the slice's
+  own draws).

@@ -87,10 +87,12 @@ release 1.0's, at shifted lines of ``slice_pipe.sv``. ``make survivor-proofs``
 proves the four of the draw over all modules and the BIST address step of the
 control draw unobservable, and shows each proof failing on a bad case (12 jobs,
 6 min 16 s at ``-j3`` on a clean clone of 3b6b1b0). The other four control
-survivors are observable and the bench has no test for them (run record
+survivors are observable and the sign-off bench has no test for them (run record
 Closure of both levels on one commit, section Mutants at the top). Their
 modules are the same in both releases, except for ``slice_pipe``, whose two
-survivors were shown on release 1.0's RTL only.
+survivors were shown on release 1.0's RTL only. The own slice tests
+(``make check-slice-gaps``, on both RTLs) catch seven of the ten observable
+survivors of the top's and the slice's draws.
 
 Hand-off
 --------
