@@ -25,6 +25,7 @@ TESTS = {
     "refetch": ["slice_wbq_stale_entry5"],
     "wlk_idle": ["slice_pipe_wlk_in_flight"],
     "lru": ["slice_pipe_write_lru"],
+    "parity": ["slice_pipe_parity_way"],
 }
 
 parser = argparse.ArgumentParser(description="Slice tests for the observable mutant survivors, on the release and "

@@ -123,6 +123,7 @@ module hpt_slice_gaps_tb;
   int                   model_misses = 0;
   int                   seen_hits = 0;
   int                   seen_misses = 0;
+  longint               parity_cycles [$];
 
   function automatic bit [2:0] lru_touch(bit [2:0] lru, int way);
     if (way < 2) begin
@@ -211,6 +212,7 @@ module hpt_slice_gaps_tb;
 
     if (rst_n && evt_cpl_hit) seen_hits++;
     if (rst_n && evt_cpl_miss) seen_misses++;
+    if (rst_n && evt_parity === 1'b1) parity_cycles.push_back(now);
 
     // Writes leave in the order of the model's evictions, each with the line's field at its eviction
     if (rst_n && mwr_valid && mwr_ready) begin
@@ -581,6 +583,83 @@ module hpt_slice_gaps_tb;
     end
   endtask
 
+  // A stuck cell in SRAM A and in SRAM B (word 166, bit 77, tag bit 13 of ways 1 and 3) spoils two valid ways
+  // of set 0xa6 amid traffic on the neighbouring sets. The one completion that reads the set must give exactly
+  // one evt_parity pulse, and both ways must be dropped with their dirty fields.
+  task automatic test_parity();
+    logic [7:0] set = 8'ha6;
+    logic [LINE_W-1:0] reader;
+    int stuck_expected;
+    limit = 40000;
+    for (int tag = 1; tag <= WAYS; tag++) begin
+      completion(hpt_tb_pkg::make_line(32'(tag), set));
+      completion(hpt_tb_pkg::make_line(32'(tag), set));
+    end
+    for (int k = 0; k < 200; k++) begin
+      completion(hpt_tb_pkg::make_line(32'(hpt_tb_pkg::rand_below(12, 6) + 1),
+                                       8'(8'ha0 + hpt_tb_pkg::rand_below(13, 6))));
+    end
+    wait_idle();
+    if (parity_cycles.size() != 0) begin
+      complain($sformatf("evt_parity pulsed %0d times before any memory error", parity_cycles.size()));
+    end
+
+    // Stuck cells in SRAM A and B
+    hpt_tb_pkg::stuck_cell["u_slice.u_sram_a.u_ram"] = 1'b1;
+    hpt_tb_pkg::stuck_cell["u_slice.u_sram_b.u_ram"] = 1'b1;
+    stuck_expected = hpt_tb_pkg::stuck_cell.num();
+    hpt_tb_pkg::stuck_cells_held = 0;
+    -> hpt_tb_pkg::stuck_cells_changed;
+    cycles(1);
+    if (hpt_tb_pkg::stuck_cells_held != stuck_expected) begin
+      complain($sformatf("%0d memory models took a stuck cell, %0d listed", hpt_tb_pkg::stuck_cells_held,
+                         stuck_expected));
+    end
+
+    // Ways 1 and 3 are dropped with their dirty fields
+    sets[set].valid[1] = 1'b0;
+    sets[set].valid[3] = 1'b0;
+    newest.delete(hpt_tb_pkg::make_line(32'd2, set));
+    newest.delete(hpt_tb_pkg::make_line(32'd4, set));
+
+    // One read of the set amid traffic
+    reader = hpt_tb_pkg::make_line(32'd1, set);
+    for (int k = 0; k < 300; k++) begin
+      if (k == 150) begin
+        completion(reader);
+      end else begin
+        completion(hpt_tb_pkg::make_line(32'(hpt_tb_pkg::rand_below(12, 6) + 1),
+                                         8'(8'ha0 + hpt_tb_pkg::rand_below(13, 6))));
+      end
+    end
+    wait_idle();
+    if (parity_cycles.size() != 1) begin
+      complain($sformatf("evt_parity pulsed %0d times for one completion that read two bad ways",
+                         parity_cycles.size()));
+    end else if (parity_cycles[0] <= last_accept[reader]) begin
+      complain($sformatf("evt_parity at cycle %0d, before the completion of line %h was taken at %0d",
+                         parity_cycles[0], reader, last_accept[reader]));
+    end
+
+    hpt_tb_pkg::stuck_cell.delete();
+    -> hpt_tb_pkg::stuck_cells_changed;
+    cycles(1);
+
+    // The dropped lines miss and refill, then the set turns over
+    completion(hpt_tb_pkg::make_line(32'd2, set));
+    completion(hpt_tb_pkg::make_line(32'd4, set));
+    for (int k = 0; k < 300; k++) begin
+      completion(hpt_tb_pkg::make_line(32'(hpt_tb_pkg::rand_below(12, 6) + 1),
+                                       8'(8'ha1 + hpt_tb_pkg::rand_below(13, 6))));
+    end
+    wait_idle();
+    if (parity_cycles.size() != 1) begin
+      complain($sformatf("evt_parity pulsed %0d times in all, once expected", parity_cycles.size()));
+    end
+    check_writes_done();
+    drain_and_compare();
+  endtask
+
   initial begin
     int seed;
     seed = 1;
@@ -597,7 +676,8 @@ module hpt_slice_gaps_tb;
       "refetch": test_refetch();
       "wlk_idle": test_wlk_idle();
       "lru": test_lru();
-      default: complain("unknown test, give +test=drain_spine, backpressure, refetch, wlk_idle or lru");
+      "parity": test_parity();
+      default: complain("unknown test, give +test=drain_spine, backpressure, refetch, wlk_idle, lru or parity");
     endcase
     finish();
   end
