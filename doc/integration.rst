@@ -627,8 +627,8 @@ build.
   on a valid line, the sampling buffer refilled after a slice reset in
   mid-traffic, ``sts_wlk_idle`` while a lookup is in the compare slot, and the
   LRU order over more than four lines of one set. The own slice tests
-  (``make check-slice-gaps``) now check the last two; the first two have no
-  test. The interface does not state which invalid sampling entry a new page
+  (``make check-slice-gaps``) now check all but the sampling buffer, whose
+  mutant changes only which invalid entry a new page takes. The interface does not state which invalid sampling entry a new page
   takes, nor the replacement order.
 - The static IR drop of the top's VSS is 1.71% against its 1.8% share, at the
   level-7 heap register files, where the margin is smallest. A change of the

@@ -331,8 +331,8 @@ kind shows that no port, register or memory sees it. The other four are
 observable, and the sign-off bench lacks the test for each. Short
 simulations of one slice, original and mutant, showed them. The sign-off bench
 is unchanged in this release; the own slice tests (``make check-slice-gaps``)
-catch the walker-idle and LRU mutants, and the parity and sampling-reset
-mutants have no test.
+catch the parity, walker-idle and LRU mutants, and the sampling-reset mutant
+has no test.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +459,8 @@ Failed or unchecked
   runs changed the scratch copy's resistances only and are no sign-off figure.
 - Four survivors of the top's control draw are observable and have no test in
   the sign-off bench: the slice's parity event, the sampling buffer's reset,
-  the walker-idle status and the LRU update. The own slice tests catch the
-  last two. The mutants check passes at 75%
+  the walker-idle status and the LRU update. The own slice tests catch all
+  but the sampling buffer's. The mutants check passes at 75%
   against 70% with them.
 - DRC at the top ran on 281 of its 1,404 windows, as the sign-off command
   samples them.

@@ -91,7 +91,7 @@ survivors are observable and the sign-off bench has no test for them (run record
 Closure of both levels on one commit, section Mutants at the top). Their
 modules are the same in both releases, except for ``slice_pipe``, whose two
 survivors were shown on release 1.0's RTL only. The own slice tests
-(``make check-slice-gaps``, on both RTLs) catch seven of the ten observable
+(``make check-slice-gaps``, on both RTLs) catch eight of the ten observable
 survivors of the top's and the slice's draws.
 
 Hand-off
