@@ -112,8 +112,9 @@ runs, and every check passed::
 Continuous integration
 ----------------------
 
-``.ci/run`` passed on a clean clone of 5347e57 with an empty HOME in 29
-minutes (1,718 s), beside the proofs of mutant survivors. It runs the flow of
-both levels and the ECO stage through detailed routing, and the top's bench on
-the patched RTL. The commits after 5347e57 change records, the tools README and
-the survivor proofs, which CI does not run.
+``.ci/run`` passed on a clean clone of b498c16 with an empty HOME in 30
+minutes (1,799 s), beside the proofs of mutant survivors. It runs the flow of
+both levels and the ECO stage through detailed routing, the top's bench on the
+patched RTL and the own slice tests with their mutants. The commits after
+b498c16 add the parity slice test, run on a clean clone with the rest of
+``make check-slice-gaps``, and change records.
