@@ -303,3 +303,5 @@ include tools/eco.mk
 include scripts/eco.mk
 include scripts/survivors.mk
 include scripts/slice_gaps.mk
+include scripts/lp.mk
+include scripts/power.mk

@@ -1122,6 +1122,216 @@ views follow. The floorplan, the power grid and the clock tree stay. The top's
 own layout stays as released and takes the new slice views and GDS.
 
 
+Release 1.2: register-bank clock gating
+---------------------------------------
+
+In release 1.1 every one of the slice's 5,533 flops sees every edge of the
+1.12 GHz clock, and most of them hold their value through a multiplexer in most
+cycles. Release 1.2 puts a clock gate in front of each register bank whose
+enable is low in most cycles. Function, ports, outline, pins, power grid and
+the top's own layout stay those of release 1.1.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown below is the timer's power report at the bench's activity in the
+peak window (115.3 to 118.9 us of the workload test), on release 1.1's final
+slice netlist with its parasitics (run ``hpt_slice-eco1``, read by
+``scripts/power_breakdown.py``). Register clock pins are the flops' internal
+power in a second pass where only the clock network toggles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+     - share
+   * - clock network (145 clock buffers)
+     - 3.20
+     - 10.9%
+   * - register clock pins (5,533 flops)
+     - 7.40
+     - 25.1%
+   * - other sequential
+     - 0.22
+     - 0.7%
+   * - combinational
+     - 1.86
+     - 6.3%
+   * - memories, their Liberty power
+     - 9.76
+     - 33.2%
+   * - memories, the specification's fixed estimate
+     - 7.00
+     - 23.8%
+   * - total
+     - 29.44
+     - 
+
+The memories' Liberty power is mostly on their clock pins, and it comes on top
+of the fixed 7.0 mW, so logic and clock are 12.7 mW of the slice, not 22 mW.
+Almost all flop power is clock-pin power: a scan flop takes 1.21 fJ a cycle at
+its clock pin with its data held, and its data toggles in few cycles.
+
+Banks and enables
+~~~~~~~~~~~~~~~~~
+
+Rates are the share of cycles in the peak window in which the bank's enable is
+high, from ``scripts/gate_enables.py`` on the bench's workload test. Each
+enable is a function of release 1.1's registers and ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 8 30 10 14
+
+   * - unit
+     - bank
+     - flops
+     - enable
+     - rate
+     - gate
+   * - ``slice_valid``
+     - valid bits, 16 groups of 16 sets
+     - 1,024
+     - reset, or a write into the group
+     - 0 to 0.043
+     - 16
+   * - ``slice_sample``
+     - page, count and valid bit, 8 groups of 5 entries
+     - 1,880
+     - reset, the tick, or a merge into the group
+     - 0.019 to 0.143
+     - 8
+   * - ``slice_wbq``
+     - entry line and field
+     - 448
+     - a way pushed into the entry
+     - 0.033
+     - 8
+   * - ``slice_wbq``
+     - shadow line and field
+     - 336
+     - an insertion into the slot
+     - 0 to 0.127
+     - 6
+   * - ``slice_fwd``
+     - pages and counts of the four slots
+     - 184
+     - a push or a pop
+     - 0.018
+     - 1
+   * - ``slice_cpl_in``, ``slice_wlk``
+     - holding queue entries
+     - 112, 80
+     - a push into the entry
+     - 0.25, 0
+     - 2, 2
+   * - ``slice_pipe``
+     - read, compare, update and write stage registers
+     - 498
+     - issue slot, and each stage's valid
+     - 0.5
+     - 4
+   * - ``slice_wbq``
+     - output register
+     - 56
+     - a load, which follows ``mwr_ready``
+     - 0.26
+     - none, see below
+   * - all units
+     - registers that load every cycle: port registers, the sampling
+       buffer's search, pending and hot bits, the valid bits' read group,
+       status, control, scrub and BIST
+     - 915
+     - none
+     - 1
+     - none
+
+Rule
+~~~~
+
+A gate pays when the clock-pin energy that it stops is larger than its own.
+A bank of ``n`` flops with enable rate ``e`` saves ``n x 1.21 x (1 - e)`` fJ a
+cycle at the flops, plus the leaf wires of its clock in the same proportion.
+A gate costs 0.34 fJ a cycle closed and about 1.2 fJ open (ICGx1 and ICGx2 at
+the typical corner). The tree builder copies each gate to the sink clusters of
+its bank (below), so a gate stands where a leaf buffer stood, and its copies
+cost about what those buffers did. We therefore gate every bank of 40 flops or
+more whose enable rate is at most 0.5 and whose enable meets the gate's setup
+check. The smaller banks of status, control, scrub and BIST registers (75
+flops, 0.10 mW of clock pins in all) stay as they are.
+
+With the rates above, 4,562 flops are gated. The gates stop 5.49 mW of
+register clock pins and about 2.2 mW of leaf clock network, and the gates and
+their copies cost about 0.14 mW (``scripts/gating_estimate.py``). We expect
+about 21.9 mW for the slice, and plan on 22 to 23 mW, since the leaf network's
+share is estimated by unit. With every register clock pin and every leaf net
+stopped the slice would draw 19.2 mW, which is the floor for gating alone. At
+the top, eight slices at 22 mW take the chip from 291.6 to about 233 mW.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate latches its enable while the clock is low and passes the next rising
+edge, so the enable must meet the gate's setup check, and the gate's clock
+arrives ahead of its flops' by the gate's own delay. Every enable above comes
+from registers inside the slice, except two:
+
+- The forward queue's pop follows ``fwd_ready``, a spine input with half a
+  period of budget. The gate stays, since about 400 ps are left after the
+  budget at the slow corner.
+- The write-back queue's output register loads on a transfer, which follows
+  ``mwr_ready`` within the channel budget of 440 ps. Its path from the top's
+  pin is the top's worst (+27.3 ps in release 1.1), and a gate's setup check
+  ahead of the flops' clock would take more than that margin. The register
+  keeps its multiplexer enable.
+
+Reset, scan and test
+~~~~~~~~~~~~~~~~~~~~
+
+- The slice reset is synchronous. A bank with a reset has ``!rst_n`` in its
+  enable, so a reset alone, in the middle of traffic and with the gate closed,
+  opens the gate for the next edge and takes effect there, as in release 1.1.
+  Banks without a reset (pages, queue data, stage registers) had none before.
+- Each gate's test enable is ``scan_en | test_mode``, so every gate is open in
+  scan shift and capture, and every flop is on the chains as before. The slice
+  now reads ``test_mode``, and its allowance for an unread input goes.
+- The memory BIST runs on the SRAMs and its own registers, which stay ungated;
+  the gated banks keep their state through it, as before.
+- After power-on the gates' latches are unknown until the first low clock
+  phase. The slice's 16 reset cycles open every gate of a bank with a reset,
+  so the power cycle ends with the same state as in release 1.1.
+- The epoch tick opens all eight sampling-buffer gates in one cycle, since
+  every count halves.
+- The drain turn of ECO 1 (its counter and turn register) is in the issue
+  logic, on the free clock, and is unchanged.
+
+Clock tree
+~~~~~~~~~~
+
+Gates stand as inner nodes of the slice's tree, each beside its bank. Built as
+placed, each gate drives a subtree of its own, and the tree builder then
+balanced the free registers to those subtrees: 333 buffers and 40 to 64 ps
+more latency at the clock pin. The tree builder instead copies each gate to
+the sink clusters of its bank and sizes the copies (219 copies, 134 buffers
+against release 1.1's 142), so that a gate drives its flops as a leaf buffer
+would. The latency at the clock pin in the slow view then rises by 17 to
+19 ps, against the 10 ps that the release allows. The top's timing with the
+new views is therefore judged by the top's own sign-off, whose layout is
+release 1.0's, and by flat timing over both levels.
+
+Form
+~~~~
+
+The gating is ``lp/rtl.patch``, which make applies after ECO 1's patches to a
+copy of the sources in the build area. Each gate is an ``hpt_clock_gate``, and
+each gated register keeps release 1.1's next-state logic, so that a closed gate
+only withholds edges at which the register would have kept its value. The
+slice is laid out anew by the release's own stages from synthesis, on release
+1.0's outline, pins and power grid, and the top's own layout is copied as
+released, with the new slice's views and GDS.
+
+
 Status
 ------
 

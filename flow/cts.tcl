@@ -28,7 +28,19 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew
+# A slice with register-bank clock gates has each gate copied to the sink clusters of its bank and sized as a
+# leaf buffer would be, so that gated and free registers share the tree's depth. Only the tree may use the
+# clock-gate cells; repair may not.
+set cts_options {}
+set clock_gate_copies [info exists ::env(CLOCK_GATE_COPIES)]
+if {$clock_gate_copies} {
+  unset_dont_use [get_lib_cells ICG*]
+  run_hook clock_gate_copies
+}
+clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew {*}$cts_options
+if {$clock_gate_copies} {
+  set_dont_use $::layout_dont_use
+}
 
 # Nets below a clock net through the tree's buffers that reach register clock pins
 proc leaf_nets {net} {

@@ -30,13 +30,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# The slice has no clock gate or test multiplexer of its own, so test_mode reaches no cell. The port stays
-# so that the slice's pins match the top's scan plan.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the slice has no test logic that test_mode would select; the port keeps the slice's pins in line with the top's scan plan"
-
 # PORTS
 # Inputs come from the top's edge-strip buffers, spine registers and clock gate, and outputs drive a clamp
 # and its wire

@@ -1,4 +1,4 @@
-include = ["signoff/hpt_slice.limits.toml", "signoff/hpt_slice.common.toml"]
+include = ["signoff/hpt_slice.limits.toml", "signoff/hpt_slice.common.toml", "signoff/hpt_slice.test_mode.toml"]
 design = "designs/hpt_slice.json"
 
 # The build area; an experiment's own with -D build=FOLDER

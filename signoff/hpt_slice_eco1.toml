@@ -1,6 +1,6 @@
 # ECO 1 on release 1.0: the drain turn, patched into the routed slice. The frozen table comes from the
 # ECO's patch report (make eco-frozen).
-include = ["signoff/hpt_slice.limits.toml", "signoff/hpt_slice.common.toml", "signoff/hpt_slice_eco1.frozen.toml"]
+include = ["signoff/hpt_slice.limits.toml", "signoff/hpt_slice.common.toml", "signoff/hpt_slice.test_mode.toml", "signoff/hpt_slice_eco1.frozen.toml"]
 name = "hpt_slice-eco1"
 design = "$build/eco1/src/designs/hpt_slice.json"
 

@@ -56,6 +56,11 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set height [snap_up [expr {max(sqrt($core_area * $aspect), $sram_height + $north_strip_min)}] $slice_grid_y]
 set width [snap_up [expr {$core_area / $height}] $slice_grid_x]
 
+# A later release of a frozen slice keeps its outline
+if {[info exists ::env(SLICE_OUTLINE)]} {
+  lassign $::env(SLICE_OUTLINE) width height
+}
+
 puts [format "floorplan: cells %.1f um2 (scan), macros %.1f um2, core %.1f x %.1f um" \
   $cell_area $macro_area $width $height]
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
