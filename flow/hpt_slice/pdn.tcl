@@ -72,15 +72,57 @@ proc port_names {patterns} {
   return [lsort -dictionary $names]
 }
 
-# Each share keeps one track inside its ends, so that rounding leaves no pin just outside it
-set track [expr {double([[[[ord::get_db] getTech] findLayer $pin_layer_north_south] getPitch]) / $dbu}]
-foreach {edge groups} [list top $north_pins bottom $south_pins] {
-  foreach {patterns from to} $groups {
-    set range [format "%.3f-%.3f" [expr {$from * $width + $track}] [expr {$to * $width - $track}]]
-    set_io_pin_constraint -region $edge:$range -pin_names [port_names $patterns]
+# A later release of a frozen slice takes every signal pin's layer, shape and place from the released
+# layout's DEF, since the placer's choice follows the netlist
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set text [read [set channel [open $def_file]]]
+  close $channel
+  regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins
+  set copied 0
+  foreach {-> name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $pins] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "copy_pins: $name of $def_file is not a port of [$block getName]"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus PLACED
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    incr copied
   }
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+      if {[llength [$bterm getBPins]] == 0} {
+        error "copy_pins: [$bterm getName] has no pin in $def_file"
+      }
+    }
+  }
+  if {$copied != $signals} {
+    error "copy_pins: $copied pins copied from $def_file for $signals signal ports"
+  }
+  puts "pins: $copied copied from $def_file"
 }
-place_pins -hor_layers M4 -ver_layers $pin_layer_north_south {*}$exclusions
-puts "pins: [llength $excluded] strap positions closed on the north and south edges"
+
+if {[info exists ::env(SLICE_PINS)]} {
+  copy_pins $::env(SLICE_PINS)
+} else {
+  # Each share keeps one track inside its ends, so that rounding leaves no pin just outside it
+  set track [expr {double([[[[ord::get_db] getTech] findLayer $pin_layer_north_south] getPitch]) / $dbu}]
+  foreach {edge groups} [list top $north_pins bottom $south_pins] {
+    foreach {patterns from to} $groups {
+      set range [format "%.3f-%.3f" [expr {$from * $width + $track}] [expr {$to * $width - $track}]]
+      set_io_pin_constraint -region $edge:$range -pin_names [port_names $patterns]
+    }
+  }
+  place_pins -hor_layers M4 -ver_layers $pin_layer_north_south {*}$exclusions
+  puts "pins: [llength $excluded] strap positions closed on the north and south edges"
+}
 
 save_stage 2_3_pdn
