@@ -310,8 +310,11 @@ Power-down, from tracking:
 6. The state becomes off once the synchronized power-good has read 0 for 256
    cycles in a row.
 
-The drain's length depends on the traffic. The bench measures 1,636 to 3,743
-cycles without lookups (design plan, section Other margins). In release 1.1 a
+The drain's length depends on the dirty lines and on how fast the controller
+takes metadata writes. Without lookups a slice's pass takes 1,538 to about
+2,565 cycles with ``ch_mwr_ready`` high, and the bench measures 1,636 to 2,775
+cycles from ``ch_cpl_enable`` falling to ``ch_wlk_enable`` falling (design
+plan, section Other margins). In release 1.1 a
 power-down under a lookup in every cycle at every slice reaches off within
 31,000 cycles, and the bench measures 30,449 with an epoch tick late in the
 drain. The switch must

@@ -1006,11 +1006,43 @@ Other margins
 - Lookup: 7 cycles is 6.25 ns, with one cycle spare in the schedule above.
 - Heap: at most 8 x 40 = 320 candidates a tick, taken in 1,280 cycles at one
   per 4 cycles, against an epoch of at least 65,536.
-- Drain at power-down: one pass of 256 frames, 512 cycles without lookups if
-  every frame finds the write-back queue free, and at most 29,184 cycles with
-  lookups at line rate. The bench measures 1,636 to 3,743 cycles without
-  lookups, because a frame waits for five free queue entries and completions
-  presented late in the stop latency restart the pass.
+- Drain at power-down: one pass of 256 frames. A walker frame starts only with
+  five free write-back entries and holds four of them until its write slot,
+  and an idle slice shows 6 free of 8 (see Credits). Only one walker frame is
+  therefore in flight, and the next one starts in the third issue slot after
+  it, 6 cycles later. An earlier form of this margin gave 512 cycles, a walker
+  frame in every frame, which the credit rule does not allow. A frame that finds two or more dirty ways also waits
+  until all but one of its write-backs have been accepted. With ``mwr_ready``
+  high a set costs 6 cycles with at most one dirty way, 8 with two and 10
+  with three or four, and the pass takes
+
+  T = 6 x n01 + 8 x n2 + 10 x n34 + 2 cycles
+
+  from ``cfg_drain_req`` to ``sts_drained``, where n01, n2 and n34 count the
+  sets by their dirty ways. That is 1,538 cycles for a clean buffer and about
+  2,565 with three or four dirty ways in every set. A controller that holds
+  ``mwr_ready`` low adds its stalls, and the pass cannot end before all its
+  write-backs have left: 1,024 write-backs taken one per 25 cycles need
+  25,600 cycles, within the drain bound of the interface specification
+  (section Drain). ``sts_drained`` also waits for the forward queue and the
+  sampling buffer's pending pages. After a tick these are at most 320
+  candidates, which the heap takes in 1,280 cycles, inside the pass, unless
+  a migration drain holds its inserts. With lookups at line rate the pass takes at most 256 x 57 x 2 = 29,184 cycles,
+  29,248 with the first frame's credits and the pipeline (section ECO 1:
+  drain turn).
+- Power-down adds 34 cycles to the slowest slice's pass between the falls of
+  ``ch_cpl_enable`` and ``ch_wlk_enable``: 25 up to the request (the stop
+  latency, 8 quiet cycles and the status registers), 1 for the sequencer's
+  input register and 8 for the drained status to hold. A completion
+  presented late in the stop latency delays the request but does not restart
+  the pass, because the request waits for every slice to be idle. The bench
+  measures 1,636 to 2,775 cycles where no lookup comes during the drain
+  (1,636 in the write-back test, with 240 clean sets and 16 of four dirty
+  ways: 1,602 + 34), and up to 3,434 where its controllers go on presenting
+  lookups until ``ch_wlk_enable`` falls. The time above the expression is
+  time in which ``mwr_ready`` was low or a lookup took the frame. These figures
+  came from a one-slice drain bench and a monitor bound into the top's bench,
+  run on release 1.1's RTL and kept out of the repository.
 - Heap drain: 255 slots at 2 cycles each, about 514 cycles from the request to
   the end marker without back-pressure.
 - Epoch wrap: 16 shortest epochs are 0.94 ms.

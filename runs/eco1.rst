@@ -81,7 +81,8 @@ detailed routing, finishing and view stages).
    * - released cells resized, moved
      - 0, 0
    * - nets rerouted (sign-off ``frozen``)
-     - 1,942 (1,177 with changed pins, the rest moved by the router)
+     - 1,942 (713 new, 463 with changed pins, 504 removed, 262 moved by the
+       router, see Rerouted nets)
    * - scan chains of the slice
      - 2,767 and 2,766 flops (2,763 each before)
 
@@ -195,9 +196,11 @@ Failed or unchecked
   named new nets with brackets, which left 48 nets of the flat timing without
   parasitics, and put all seven new flops into one chain. Each was fixed in the
   stage and rerun.
-- The router rerouted 765 nets that the patch did not touch, and the slice's
-  wire grew by 8%. The frozen table does not hold the slice's wires, which the
-  issue's form of the ECO does not ask.
+- The router moved 262 nets that the patch did not touch (765 in a first
+  reading, which counted the removed nets), and the slice's wire grew by 8.2%,
+  almost all of it in the patch's own nets (see Rerouted nets). The frozen
+  table does not hold the slice's wires, which the form of the ECO does not
+  ask.
 - The bench cannot see ``cfg_drain_req`` or the sequencer's request cycle at the
   ports, so it takes the drain from 22 cycles after ``ch_cpl_enable`` falls and
   the request as the cycle before it, which makes the measured figures a
@@ -211,3 +214,140 @@ Failed or unchecked
   for them; the own slice tests (``make check-slice-gaps``) catch both on the
   patched RTL (the folder of survivor proofs, section Survivors of the slice's
   own draws).
+
+Rerouted nets
+-------------
+
+We read the clean build of d001c6a that signed off release 1.1: the ECO
+stage's logs (``5_1_eco_patch.log``, ``5_2_detail_route.log``, ``6_final.log``)
+and the reports beside them, release 1.0's logs of the same build, and both
+``6_final.def``. A short script compared the two DEFs net by net (pins, and
+wire and vias by layer), and another listed each net's wire and route guides
+in the ECO's ``5_1_global_route.odb``. Neither script is in the repository.
+
+The sign-off's 1,942 counts every net whose wiring differs between the two
+DEFs, removed nets included. They are 713 new nets, 463 released nets whose
+pins changed, 504 nets that went with the 500 removed cells, and 262 released
+nets that the patch did not touch. The 765 first given for the router was
+1,942 less 1,177 nets with changed pins, so it took the removed nets for moved
+ones. The router moved 262 untouched nets. The wire did grow by 8.2%, but in
+the patch's own nets, and most on the upper layers (M4 +10.8%, M6 +18.0%, M3
++3.9%). The untouched ones gained 29 um.
+
+.. list-table:: Wire by kind of net, release 1.0 and ECO 1 final DEFs
+   :header-rows: 1
+
+   * - nets
+     - count
+     - release 1.0
+     - ECO 1
+   * - new (copied cones, repair buffers)
+     - 713
+     - 0 um
+     - 14,422 um
+   * - released, pins changed
+     - 463
+     - 5,826 um
+     - 11,337 um
+   * - removed with their cells
+     - 504
+     - 1,534 um
+     - 0 um
+   * - untouched, moved by the router
+     - 262
+     - 6,240 um
+     - 6,269 um
+   * - untouched, same wires
+     - 33,495
+     - 211,942 um
+     - 211,942 um
+   * - all
+     -
+     - 225,541 um
+     - 243,969 um
+
+The patch's nets are long because of where the stage starts the new cells.
+A new net averages 20 um against 6.3 um in release 1.0, and 77 released nets
+grew by more than 40 um. Each new cell starts at the mean of every placed pin
+of its nets, so a select net of 33 to 40 pins outweighs the register that the
+cell feeds. The 117 new cells that drive ``u_cpl_in``'s queue registers stand
+at a median x of 25 um by their select nets, a median 33 um from their
+registers (``eco1_cell_84`` drives ``u_cpl_in.queue_line[0][35]`` over 75 um),
+and 94 of the 269 new drivers of a register input are over 20 um from it.
+Repair then started far behind, and the incremental route found the rows along
+the north edge full between x = 19 and 60 um::
+
+    [WARNING DPL-9537] On the routed layout 103 cell(s) moved over 12 rows,
+      eco1_cell_242 by 10.8 um, since no place was free nearer.
+    worst slack max -988.07
+    [INFO GRT-0752] Incremental routing of 1176 nets left an overflow of 600.
+      Rerouting them with the nets around the congestion, in up to 3 passes.
+    [INFO GRT-9010] 264 gcell edges exceed the adjusted capacity by 281 tracks;
+      all have free tracks.
+
+The incremental global route did not move the untouched nets. The 1,176 nets
+that the stage stripped are the only routable nets without a wire in
+``5_1_global_route.odb``, and each of the other 33,629 has exactly release
+1.0's guides there. The detailed router keeps the wires that it finds but moves
+them where a new wire needs the room. It began with 572 violations (release
+1.0's full route began with 3,425). Each of 261 of the 262 untouched nets
+changed beside a patch net's wire, in the same 0.57 um gcell, and 223 of them
+within 1 um of a congested gcell of ``eco_congestion.rpt``. Half kept 86% or
+more of their segments. Eight are clock-tree nets (seven of them leaf nets),
+which the frozen table's clock-tree item does not see, since it compares cells.
+
+A later ECO stage that is to keep untouched wires should start its new cells
+from their nets, not from every pin. Each net counts once, at the mean of its
+other placed pins, and a net of more than 8 pins counts only where the cell
+has no smaller net. The rest of the stage stays as it is: ``detailed_placement``
+with the released cells FIRM, repair on the new cells only, wires destroyed
+(``odb::dbWire_destroy``) only on nets whose pins changed between
+``global_route -start_incremental`` and ``-end_incremental``, and
+``detailed_route``. A congestion report from ``-end_incremental`` then points
+at the placement. The stage should also count the untouched nets whose wires
+changed and write the count into ``eco_patch.rpt``, because the frozen table
+holds cells and not wires.
+
+We tried this on copies of the stage's databases. The stage itself was not
+changed or rerun, and no trial was signed off:
+
+.. list-table:: Trials of the patch and routing stages (same patch, same repair)
+   :header-rows: 1
+
+   * - figure
+     - ECO 1 stage
+     - new cells from their nets
+   * - placed wire of the patch's start (HPWL)
+     - 210,112 um
+     - 198,330 um
+   * - worst setup before repair
+     - -988 ps
+     - -199 ps
+   * - cells added, repair included
+     - 704
+     - 625
+   * - overflow of the incremental route
+     - 600
+     - 5, no congestion report
+   * - first detailed-route iteration
+     - 572 violations
+     - 174 violations
+   * - wire after detailed routing
+     - 243,969 um (+8.2%)
+     - 229,424 um (+1.7%)
+   * - untouched nets moved by the router
+     - 262
+     - 31
+   * - setup / hold at the flow's extraction
+     - +32.0 / +9.3 ps
+     - +47.0 / +9.3 ps
+
+Counting each net once without leaving out the large nets gave 81 moved nets
+and +3.4%. Holding the released wires instead did not help. With every
+untouched net marked dont_touch the router moved the same 262. With every
+released wire made FIXED it stopped (``DRT-0073``), because released wires
+shut in seven pins of two new cells. With all but the 8,755 nets that pass
+within 1 um of a cell with a pin to route made FIXED, it routed clean and
+still moved 262, all among the free ones. The nets that the router moves are
+those beside the patch, so only a smaller and better placed patch keeps more
+of them.
