@@ -225,7 +225,8 @@ handoff: handoff-manifest
 # listed in signoff/pending; anything else fails.
 # Release 1.0's two levels, then ECO 1's two, each a release run with nothing open.
 .PHONY: signoff signoff-hpt_slice signoff-hpt_top signoff-hpt_slice-eco1 signoff-hpt_top-eco1 bumps
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 5
+SIGNOFF_LAST_JOBS ?= 14
 SIGNOFF_RELEASE ?= --release
 
 signoff-hpt_slice: flow
@@ -244,9 +245,17 @@ signoff-hpt_top-eco1: eco signoff-hpt_slice-eco1
 	@mkdir -p $(B)/signoff
 	$(SIGNOFF) run signoff/hpt_top_eco1.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_top-eco1
 
-signoff: signoff-hpt_slice signoff-hpt_top check check-routed flow-check own-checks ir-budget exceptions check-flat netlist-sims handoff \
-  signoff-hpt_slice-eco1 signoff-hpt_top-eco1 eco-checks eco-handoff survivor-proofs \
-  check-slice-gaps
+# The six levels run side by side once every build is made: the three slices together, each top as soon as
+# its slice has passed, and release 1.2's top alone at the end, so that no more than two tops run at once
+.PHONY: signoff-levels
+signoff-levels: flow eco lp
+	$(MAKE) -j 3 signoff-hpt_top signoff-hpt_top-eco1 signoff-hpt_slice-lp; first=$$?; \
+	mkdir -p $(B)/signoff; \
+	$(SIGNOFF) run signoff/hpt_top_lp.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_LAST_JOBS) --out $(B)/signoff/hpt_top-lp; \
+	last=$$?; test $$first -eq 0 && test $$last -eq 0
+
+signoff: signoff-levels check check-routed flow-check own-checks ir-budget exceptions check-flat netlist-sims handoff \
+  eco-checks eco-handoff lp-checks lp-handoff survivor-proofs check-slice-gaps
 
 # The top's bump feed points for the IR analysis, from its routed mesh
 bumps: $(B)/hpt_top/6_final.odb
