@@ -464,3 +464,79 @@ field).
      - * protocol model, lookup-wait property
        * ``drain``, worst lookup latency 9 cycles
 
+
+Review of release 1.2
+---------------------
+
+The plan's section on register-bank clock gating was reviewed by a reviewer
+who had no part in it and worked only from the requirements, the interface
+specification and that section. The reviewer worked through a reset alone in
+mid-traffic, scan shift and capture, MBIST, a power cycle, the epoch tick, the
+port-budget enables at the slow corner and the drain turn, and found these
+cases. Each held for the plan as it then stood. MBIST, the tick (with a merge
+in the same cycle and in a match cycle), the ``fwd_ready`` and ``mwr_ready``
+enables, the drain turn and the power arithmetic were found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, and the rule it led to
+     - covered by
+   * - G1
+     - 23 gates (queue entries, shadow slots, the forward queue, the holding
+       queues and the pipeline stages) had no reset in their enables. A reset
+       alone with page P in the forward queue's slot 0 and ``fwd_ready`` low
+       leaves P there after the reset, where release 1.1 clocked the slot
+       through the reset. The interface asks every clock gate to be enabled
+       while its domain's reset is asserted.
+     - medium
+     - Every gate's enable has ``!rst_n``. The interface now says which flops
+       have no reset (those that hold only data under a valid bit), as in
+       release 1.1.
+     - * sign-off ``bench`` of ``hpt_slice-lp``, test ``resets`` (an access
+         in the first cycle after each reset)
+       * four-state reset and power-cycle checks on the 1.2 netlists
+   * - G2
+     - With the test enable at ``scan_en | test_mode``, every gate is open in
+       capture, so a stuck-at-0 enable pin of a gate copy is never seen by a
+       scan pattern, and in use that copy's registers never load.
+     - medium
+     - Not changed: the interface (section Scan) and the release ask every
+       clock gate to be open with ``test_mode`` high. The enables are tested
+       only functionally (bench, gate-level runs of the final netlist), and
+       their stuck-at faults are a test gap of the release.
+     - * none by scan; listed in the release record
+   * - G3
+     - The reset term of each enable is the ``rst_n`` input, with the spine's
+       half-period budget, and the plan listed only ``fwd_ready`` and
+       ``mwr_ready`` as enables from ports.
+     - low
+     - The plan lists ``rst_n`` with them. The gate's setup check is timed
+       like any other.
+     - * sign-off ``slack`` of ``hpt_slice-lp`` and ``hpt_top-lp``
+   * - G4
+     - The pending bits change at about 1% of cycles, so the plan's own rule
+       (40 flops or more, rate at most 0.5) would gate them, while the plan
+       listed them as loading every cycle.
+     - low
+     - The plan lists the pending and hot bits apart and says why they stay
+       ungated (the hot bits follow the threshold register).
+     - * the plan's bank table
+   * - G5
+     - The plan counted the gate copies as standing where leaf buffers stood,
+       yet the tree keeps about as many buffers as before, so the copies'
+       clock pins and wires add load on the free tree that the estimate left
+       out.
+     - low
+     - The clock network of the gated slice is measured by the same breakdown
+       on its own run, and the record gives it.
+     - * power breakdown of ``hpt_slice-lp``
+   * - G6
+     - Eight slices at 22 mW take the chip to 232 mW, not 233.
+     - low
+     - Corrected to about 231 mW at 21.9 mW a slice.
+     - * the plan's figure

@@ -1119,9 +1119,11 @@ No top output is unknown while the slices are off, in four-state simulation.
 Resets
 ------
 
-Every flop has a synchronous reset except the TAP controller state, the
-instruction register and the MBIST run bit, which reset asynchronously on
-``trst_n``. Each reset input
+Every flop that holds state has a synchronous reset except the TAP
+controller state, the instruction register and the MBIST run bit, which reset
+asynchronously on ``trst_n``. Flops that hold only data under a valid bit
+(queue entries, pipeline stage registers, the sampling buffer's pages) have no
+reset. Each reset input
 passes a two-flop synchronizer of its domain, so it takes effect 2 to 3 cycles
 of that domain's clock after it changes. Every clock gate is enabled while its
 domain's reset is asserted. No port accepts a transfer while the logic behind

@@ -1210,7 +1210,8 @@ Banks and enables
 
 Rates are the share of cycles in the peak window in which the bank's enable is
 high, from ``scripts/gate_enables.py`` on the bench's workload test. Each
-enable is a function of release 1.1's registers and ports.
+enable is a function of release 1.1's registers and ports, and each also opens
+for the slice reset (section Reset, scan and test).
 
 .. list-table::
    :header-rows: 1
@@ -1225,13 +1226,13 @@ enable is a function of release 1.1's registers and ports.
    * - ``slice_valid``
      - valid bits, 16 groups of 16 sets
      - 1,024
-     - reset, or a write into the group
+     - a write into the group
      - 0 to 0.043
      - 16
    * - ``slice_sample``
      - page, count and valid bit, 8 groups of 5 entries
      - 1,880
-     - reset, the tick, or a merge into the group
+     - the tick, or a merge into the group
      - 0.019 to 0.143
      - 8
    * - ``slice_wbq``
@@ -1270,11 +1271,18 @@ enable is a function of release 1.1's registers and ports.
      - a load, which follows ``mwr_ready``
      - 0.26
      - none, see below
+   * - ``slice_sample``
+     - pending and hot bits
+     - 80
+     - a hand-over, a replacement, the tick, or a change of the threshold
+       register
+     - about 0.01
+     - none, see below
    * - all units
      - registers that load every cycle: port registers, the sampling
-       buffer's search, pending and hot bits, the valid bits' read group,
-       status, control, scrub and BIST
-     - 915
+       buffer's search registers, the valid bits' read group, status,
+       control, scrub and BIST
+     - 835
      - none
      - 1
      - none
@@ -1291,7 +1299,10 @@ its bank (below), so a gate stands where a leaf buffer stood, and its copies
 cost about what those buffers did. We therefore gate every bank of 40 flops or
 more whose enable rate is at most 0.5 and whose enable meets the gate's setup
 check. The smaller banks of status, control, scrub and BIST registers (75
-flops, 0.10 mW of clock pins in all) stay as they are.
+flops, 0.10 mW of clock pins in all) stay as they are. So do the sampling
+buffer's pending and hot bits: the hot bits follow the threshold register,
+which may change in any cycle, so their enable would need a compare of their
+own for at most 0.1 mW.
 
 With the rates above, 4,562 flops are gated. The gates stop 5.49 mW of
 register clock pins and about 2.2 mW of leaf clock network, and the gates and
@@ -1299,7 +1310,10 @@ their copies cost about 0.14 mW (``scripts/gating_estimate.py``). We expect
 about 21.9 mW for the slice, and plan on 22 to 23 mW, since the leaf network's
 share is estimated by unit. With every register clock pin and every leaf net
 stopped the slice would draw 19.2 mW, which is the floor for gating alone. At
-the top, eight slices at 22 mW take the chip from 291.6 to about 233 mW.
+the top, eight slices at 21.9 mW take the chip from 291.6 to about 231 mW.
+The copies that the tree builder adds (section Clock tree) toggle on the free
+part of the tree, which this estimate leaves out, so the clock network of the
+gated slice is measured by the same breakdown on its own run.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -1307,11 +1321,15 @@ Enable timing
 A gate latches its enable while the clock is low and passes the next rising
 edge, so the enable must meet the gate's setup check, and the gate's clock
 arrives ahead of its flops' by the gate's own delay. Every enable above comes
-from registers inside the slice, except two:
+from registers inside the slice, or from the epoch tick through its register
+``tick_now_q``, except three:
 
 - The forward queue's pop follows ``fwd_ready``, a spine input with half a
   period of budget. The gate stays, since about 400 ps are left after the
   budget at the slow corner.
+- Every gate opens for reset, which is the input ``rst_n`` itself with the
+  spine's half-period budget, so that a reset takes effect at its first edge.
+  Its path to the gates meets the same check as ``fwd_ready``.
 - The write-back queue's output register loads on a transfer, which follows
   ``mwr_ready`` within the channel budget of 440 ps. Its path from the top's
   pin is the top's worst (+27.3 ps in release 1.1), and a gate's setup check
@@ -1321,18 +1339,23 @@ from registers inside the slice, except two:
 Reset, scan and test
 ~~~~~~~~~~~~~~~~~~~~
 
-- The slice reset is synchronous. A bank with a reset has ``!rst_n`` in its
-  enable, so a reset alone, in the middle of traffic and with the gate closed,
-  opens the gate for the next edge and takes effect there, as in release 1.1.
-  Banks without a reset (pages, queue data, stage registers) had none before.
+- The slice reset is synchronous, and every gate has ``!rst_n`` in its
+  enable, as the interface asks of every clock gate (section Resets). A reset
+  alone, in the middle of traffic and with a gate closed, opens the gate for
+  the next edge and takes effect there, as in release 1.1. Registers that hold
+  data only (pages, queue entries, stage registers) have no reset, as in
+  release 1.1, and they see every edge of the reset as they did then, so a
+  reset leaves them as release 1.1 did.
 - Each gate's test enable is ``scan_en | test_mode``, so every gate is open in
-  scan shift and capture, and every flop is on the chains as before. The slice
-  now reads ``test_mode``, and its allowance for an unread input goes.
+  scan shift and capture, as the interface asks (section Scan), and every flop
+  is on the chains as before. The slice now reads ``test_mode``, and its
+  allowance for an unread input goes. A capture therefore never sees a gate's
+  enable, and a stuck enable pin is not found by scan (review of release 1.2, G2).
 - The memory BIST runs on the SRAMs and its own registers, which stay ungated;
   the gated banks keep their state through it, as before.
 - After power-on the gates' latches are unknown until the first low clock
-  phase. The slice's 16 reset cycles open every gate of a bank with a reset,
-  so the power cycle ends with the same state as in release 1.1.
+  phase. The slice's 16 reset cycles open every gate, so the power cycle ends
+  with the same state as in release 1.1.
 - The epoch tick opens all eight sampling-buffer gates in one cycle, since
   every count halves.
 - The drain turn of ECO 1 (its counter and turn register) is in the issue
@@ -1345,12 +1368,14 @@ Gates stand as inner nodes of the slice's tree, each beside its bank. Built as
 placed, each gate drives a subtree of its own, and the tree builder then
 balanced the free registers to those subtrees: 333 buffers and 40 to 64 ps
 more latency at the clock pin. The tree builder instead copies each gate to
-the sink clusters of its bank and sizes the copies (219 copies, 134 buffers
-against release 1.1's 142), so that a gate drives its flops as a leaf buffer
-would. The latency at the clock pin in the slow view then rises by 17 to
-19 ps, against the 10 ps that the release allows. The top's timing with the
-new views is therefore judged by the top's own sign-off, whose layout is
-release 1.0's, and by flat timing over both levels.
+the sink clusters of its bank and sizes the copies, so that a gate drives its
+flops as a leaf buffer would. With 258 copies and 134 buffers (release 1.1's
+tree builder made 142, and the memories' own buffers make 145), the latency at
+the clock pin in the slow view rises by 12 to 14 ps, against the 10 ps that
+the release allows. Larger tree buffers, larger clusters and a smaller cluster
+span each left it within 2 ps. The top's timing with the new views is
+therefore judged by the top's own sign-off, whose layout is release 1.0's, and
+by flat timing over both levels.
 
 Form
 ~~~~
