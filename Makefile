@@ -290,8 +290,8 @@ function-checks:
 unit-tests:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests
 
-test: unit-tests flow flow-check check early function-checks equiv check-reset check-power check-clamps \
-  check-scan netlist-sims check-flat check-routed eco-ci check-slice-gaps
+test: unit-tests ci-flows flow flow-check check early function-checks equiv check-reset check-power check-clamps \
+  check-scan netlist-sims check-flat check-routed eco-ci lp-ci check-slice-gaps
 
 ci: test
 

@@ -184,3 +184,14 @@ signoff-hpt_slice-lp: lp eco-slice
 signoff-hpt_top-lp: lp signoff-hpt_slice-lp
 	@mkdir -p $(B)/signoff
 	$(SIGNOFF) run signoff/hpt_top_lp.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_top-lp
+
+# CONTINUOUS INTEGRATION
+# Release 1.2's slice through detailed routing beside release 1.0's flow, its router and slack checks, and
+# the bench on its RTL. Its sign-off and own checks are left to make signoff.
+.PHONY: ci-flows lp-ci
+ci-flows:
+	$(MAKE) -j 2 flow lp-route
+
+lp-ci: lp-flow-check
+	@mkdir -p $(B)/signoff
+	signoff run signoff/hpt_slice_lp.toml --only lock,design,bench -j 8 --out $(B)/signoff/hpt_slice-lp.function
