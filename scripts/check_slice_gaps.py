@@ -16,6 +16,7 @@ TOP = "hpt_slice_gaps_tb"
 MARKER = "SLICE GAPS PASS"
 BENCH_FAIL = "SLICE GAPS FAIL"
 ECO_PATCH = ROOT / "eco" / "rtl.patch"
+LP_PATCH = ROOT / "lp" / "rtl.patch"
 PATCHES = ROOT / "formal" / "survivors" / "patches"
 
 # Each test and the mutants of the slice that it must catch
@@ -28,8 +29,8 @@ TESTS = {
     "parity": ["slice_pipe_parity_way"],
 }
 
-parser = argparse.ArgumentParser(description="Slice tests for the observable mutant survivors, on the release and "
-                                             "ECO RTL, and on each mutant, where they must fail.")
+parser = argparse.ArgumentParser(description="Slice tests for the observable mutant survivors, on the RTL of each release "
+                                             "and on each mutant, where they must fail.")
 parser.add_argument("--work", default=simulation.WORK / "slice_gaps", help="folder for the runs")
 parser.add_argument("--jobs", type=int, default=4, help="simulations at once, one thread each")
 parser.add_argument("--timeout", type=int, default=120, help="seconds per simulation")
@@ -40,11 +41,11 @@ work = Path(args.work).resolve()
 os.environ["THREADS"] = "1"
 
 
-def patched_file(patch):
-    for line in patch.read_text().splitlines():
-        if line.startswith("+++ "):
-            return line.split()[1].split("/", 1)[1]
-    raise SystemExit(f"{patch} names no file")
+def patched_files(patch):
+    names = [line.split()[1].split("/", 1)[1] for line in patch.read_text().splitlines() if line.startswith("+++ ")]
+    if not names:
+        raise SystemExit(f"{patch} names no file")
+    return names
 
 
 def source_tree(folder, patches):
@@ -52,10 +53,10 @@ def source_tree(folder, patches):
     if folder.exists():
         shutil.rmtree(folder)
     for patch in patches:
-        name = patched_file(patch)
-        if not (folder / name).exists():
-            (folder / name).parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy2(ROOT / name, folder / name)
+        for name in patched_files(patch):
+            if not (folder / name).exists():
+                (folder / name).parent.mkdir(parents=True, exist_ok=True)
+                shutil.copy2(ROOT / name, folder / name)
         result = subprocess.run(["patch", "-s", "-p1", "--no-backup-if-mismatch", "-d", str(folder), "-i", str(patch)],
                                 capture_output=True, text=True)
         if result.returncode != 0:
@@ -67,8 +68,11 @@ def source_tree(folder, patches):
 design = simulation.design_sources(ROOT / "designs" / "hpt_slice.json")
 sources = design + simulation.macro_models(design)
 
-# Runs: every test on both designs, then each test's mutants on both
-bases = {"release": [], "eco": [ECO_PATCH]}
+# Runs: every test on each release's RTL, then each test's mutants on each. Release 1.2's slice adds the clock
+# gate wrapper, whose kit cell comes from the cell models.
+bases = {"release": [], "eco": [ECO_PATCH], "lp": [ECO_PATCH, LP_PATCH]}
+extra_sources = {"lp": [ROOT / "rtl" / "hpt_clock_gate.sv"]}
+libraries = {"lp": simulation.cell_libraries(work)}
 runs = []
 for base, base_patches in bases.items():
     override = source_tree(work / base / "design" / "src", base_patches) if base_patches else None
@@ -88,7 +92,8 @@ def run(entry):
     base, variant, test, override = entry
     folder = work / base / variant / test
     start = time.monotonic()
-    passed, log = simulation.simulate(TOP, simulation.with_overrides(sources, override) + [BENCH], [], folder,
+    passed, log = simulation.simulate(TOP, simulation.with_overrides(sources, override) + extra_sources.get(base, []) + [BENCH],
+                                      libraries.get(base, []), folder,
                                       plusargs=[f"+test={test}"], marker=MARKER, timeout=args.timeout)
     return passed, log, time.monotonic() - start, folder
 
