@@ -1369,8 +1369,8 @@ placed, each gate drives a subtree of its own, and the tree builder then
 balanced the free registers to those subtrees: 333 buffers and 40 to 64 ps
 more latency at the clock pin. The tree builder instead copies each gate to
 the sink clusters of its bank and sizes the copies, so that a gate drives its
-flops as a leaf buffer would. With 258 copies and 134 buffers (release 1.1's
-tree builder made 142, and the memories' own buffers make 145), the latency at
+flops as a leaf buffer would. With 258 copies and 74 buffers (release 1.1's
+tree builder made 142, and the memories' own buffers add 3), the latency at
 the clock pin in the slow view rises by 12 to 14 ps, against the 10 ps that
 the release allows. Larger tree buffers, larger clusters and a smaller cluster
 span each left it within 2 ps. The top's timing with the new views is

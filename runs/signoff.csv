@@ -33,6 +33,24 @@ hpt_slice-eco1,setup_slack_ns,0.049764
 hpt_slice-eco1,synth_cells,31353
 hpt_slice-eco1,timed_endpoints,34536
 hpt_slice-eco1,wire_length_um,243969
+hpt_slice-lp,bench_cpl_per_kcycle,500
+hpt_slice-lp,bench_cycles,147096
+hpt_slice-lp,bench_drain_lookup_latency_max,9
+hpt_slice-lp,bench_drain_power_down_cycles,30449
+hpt_slice-lp,bench_power_window_end_ns,118879
+hpt_slice-lp,bench_power_window_start_ns,115311
+hpt_slice-lp,cell_area_um2,5088.89
+hpt_slice-lp,core_area_um2,12518.7
+hpt_slice-lp,die_area_um2,12518.7
+hpt_slice-lp,excepted_endpoints,0
+hpt_slice-lp,exceptions,7
+hpt_slice-lp,hold_slack_ns,0.009498
+hpt_slice-lp,period_ns,0.892857
+hpt_slice-lp,power_mw,22.7526
+hpt_slice-lp,setup_slack_ns,0.053242
+hpt_slice-lp,synth_cells,31492
+hpt_slice-lp,timed_endpoints,35451
+hpt_slice-lp,wire_length_um,229495
 hpt_top,bench_cpl_per_kcycle,500
 hpt_top,bench_cycles,147096
 hpt_top,bench_power_window_end_ns,118879

@@ -15,6 +15,7 @@ parser.add_argument("png")
 parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as a hardened block's abstract")
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--straps", action="store_true", help="draw the M9 power straps too")
+parser.add_argument("--clock-gates", action="store_true", help="draw clock-gate cells in a colour of their own")
 arguments = parser.parse_args()
 
 options = db.LoadLayoutOptions()
@@ -38,7 +39,7 @@ picture = db.Layout()
 picture.dbu = source.dbu
 cell = picture.create_cell(top.name)
 kinds = {"die": (0, 0x404040), "cell": (1, 0x7aa6d8), "filler": (2, 0xdde6ef), "memory": (3, 0xd08a2c),
-         "block": (4, 0x6fae6f), "strap": (5, 0xb03030)}
+         "block": (4, 0x6fae6f), "strap": (5, 0xb03030), "gate": (6, 0xd01070)}
 layers = {kind: picture.layer(number, 0) for kind, (number, _) in kinds.items()}
 
 cell.shapes(layers["die"]).insert(top.bbox())
@@ -56,6 +57,8 @@ for instance in top.each_inst():
         kind = "block"
     elif name.startswith(("FILLER", "TAPCELL", "DECAP")):
         kind = "filler"
+    elif arguments.clock_gates and name.startswith("ICG"):
+        kind = "gate"
     else:
         kind = "cell"
     cell.shapes(layers[kind]).insert(box)
