@@ -27,6 +27,20 @@ if {[catch {read_sdc $::env(SDC_FILE)} message]} {
 }
 trace remove execution source enter sourced
 
+# CLOCK GATES
+# The timer passes no clock edge through a clock gate whose test enable is held at 1, as scan shift holds it,
+# and leaves the registers behind it untimed, where the sign-off times them. The test enable is held at 0
+# instead, over the constraint's propagated 1; the gate's enable is then free, and the clock passes as
+# through an open gate.
+set gate_test_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+  -filter "lib_pin_name == SE"]
+if {[llength $gate_test_pins]} {
+  # The timer repeats its warning of a constraint against a propagated value at each update, so it stays off
+  suppress_msg 1521
+  set_case_analysis 0 $gate_test_pins
+}
+puts "read-back: [llength $gate_test_pins] clock-gate test enables held at 0"
+
 # WORST SLACK
 # In ps, or none where no path is timed
 puts "read-back: timing"
