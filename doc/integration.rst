@@ -36,6 +36,29 @@ What changes for the chip in release 1.1:
 - Pins, outline, port budgets, clocks, power grid and the top's own layout are
   unchanged.
 
+What changes for the chip in release 1.2, whose release run is still to be
+made (run record Power recovery):
+
+- Each slice gates the clocks of its register banks (design plan, section
+  Release 1.2). Function, ports, pins, outline, power grid and the top's own
+  layout are those of release 1.1.
+- The slice reads ``test_mode``: with it high, every clock gate of the slice
+  is open, in capture as well as in shift. Its pin load rises from 0.01 to
+  5.2 fF. ``scan_en`` opens the gates too. The chains hold the same flops.
+- The slice's clock pin loads 9.7 fF instead of 10.8 fF (slow view). The
+  latest clock arrival inside the slice is 12 to 14 ps later at the slow
+  corner (167 to 196 ps against 156 to 182 ps over the views' input slews),
+  about 10 ps later at the typical corner and 8 to 9 ps later at the fast one;
+  the earliest, at the clock gates, moves by 1 to 5 ps. The top's own layout,
+  balanced to release 1.0's views, closes with the new ones.
+- Power in the bench's peak window: 22.75 mW a slice (29.44 in release 1.1),
+  so 182.0 mW on VDD_HP and 56.1 mW on VDD, 238.1 mW for the block (291.6).
+- A timer of the OpenSTA family passes no clock through a clock gate whose
+  test enable is held at 1, as the scan shift constraints hold it, and leaves
+  the slice's gated registers untimed there. Hold the gates' test enables
+  (pin SE of the ``ICG*`` cells) at 0 after reading those constraints; the
+  sign-off times them so.
+
 
 Outline and pins
 ----------------
