@@ -199,8 +199,11 @@ all 30 SRAMs, the four-state reset and power-cycle runs, the clamp trace
 (1,120 clamps), scan shift through every chain (slice chains of 2,767 and
 2,766 flops), flat timing at both corners and the IR budget over both levels.
 The slice tests of the observable survivors pass on the gated RTL and catch
-each of their eight mutants there (``make check-slice-gaps``). Hand-off views,
-their checks and the hand-off SDC read-back (``make lp-handoff``) pass, after one change to the read-back (below).
+each of their eight mutants there (``make check-slice-gaps``). ``make
+lp-handoff`` wrote the views of both levels, and their checks passed (UPF
+against the netlists, views against the netlists, the hand-off SDC read-back
+within 1 ps after one change to the read-back, below). Its manifest then
+refused the hand-off, as it must, since neither level is signed off PASS.
 
 Failed or unchecked
 -------------------

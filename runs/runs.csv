@@ -18,3 +18,4 @@ release_1_1_clean,d001c6a,hpt_slice-eco1,signoff,49.8,,9.1,0,0,5007.9,35999,make
 release_1_1_clean,d001c6a,hpt_top-eco1,signoff,27.3,,10.2,0,0,6162,51034,make signoff on a clean clone; --release; SIGNOFF PASS 31; record 22 of 22 equal to 407eda6
 power_recovery,b3981b1,hpt_slice-lp,6_final,45.29,0,9.41,0,0,,36332,flow of the gated slice; 47 gates and 258 copies; clock pin latency +12 to +14 ps slow view
 power_recovery,b3981b1,hpt_slice-lp,signoff,53.2,,9.5,0,0,5088.9,36332,whole run --record; SIGNOFF OPEN 28, mutants control 65%; 22.75 mW; IR 0.343%
+power_recovery,b3981b1,hpt_top-lp,signoff,40.5,,10.2,0,0,6162,51034,whole run --record; SIGNOFF OPEN 29, levels open through the slice; 238.1 mW; IR VSS 1.70%; mutants 86.7% / 80%
