@@ -1431,3 +1431,9 @@ Release 1.1 adds ECO 1 (section ECO 1: drain turn) as patches in ``eco/`` and a
 stage on the routed slice. The sources in ``rtl/`` stay those of release 1.0,
 and the outline, pins and power grid are unchanged. Both ECO levels are signed
 off on the ECO build (run records ECO 1 and Release 1.1).
+
+Release 1.2 adds the register-bank clock gates (section Release 1.2) as
+``lp/rtl.patch`` over ECO 1's patches, and lays the slice out anew on the same
+outline, pins and power grid. Against the 21.9 mW expected, its slice drew
+22.75 mW in the peak window and the block 238.1 mW (run record Power
+recovery).
