@@ -245,14 +245,18 @@ signoff-hpt_top-eco1: eco signoff-hpt_slice-eco1
 	@mkdir -p $(B)/signoff
 	$(SIGNOFF) run signoff/hpt_top_eco1.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(B)/signoff/hpt_top-eco1
 
-# The six levels run side by side once every build is made: the three slices together, each top as soon as
-# its slice has passed, and release 1.2's top alone at the end, so that no more than two tops run at once
+# The six levels once every build is made: the three slices side by side, then the three tops one at a time,
+# each with all cores. Two tops beside a slice ran out of the machine's 47 GB (each top's run holds about 13 GB
+# and its timer and simulator jobs 1 to 2.5 GB each), and the kernel stopped both.
 .PHONY: signoff-levels
 signoff-levels: flow eco lp
-	$(MAKE) -j 3 signoff-hpt_top signoff-hpt_top-eco1 signoff-hpt_slice-lp; first=$$?; \
+	$(MAKE) -j 3 signoff-hpt_slice signoff-hpt_slice-eco1 signoff-hpt_slice-lp; status=$$?; \
 	mkdir -p $(B)/signoff; \
-	$(SIGNOFF) run signoff/hpt_top_lp.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_LAST_JOBS) --out $(B)/signoff/hpt_top-lp; \
-	last=$$?; test $$first -eq 0 && test $$last -eq 0
+	for top in hpt_top:hpt_top hpt_top_eco1:hpt_top-eco1 hpt_top_lp:hpt_top-lp; do \
+	  $(SIGNOFF) run signoff/$${top%%:*}.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_LAST_JOBS) \
+	    --out $(B)/signoff/$${top#*:} || status=1; \
+	done; \
+	test $$status -eq 0
 
 signoff: signoff-levels check check-routed flow-check own-checks ir-budget exceptions check-flat netlist-sims handoff \
   eco-checks eco-handoff lp-checks lp-handoff survivor-proofs check-slice-gaps
