@@ -221,8 +221,9 @@ Crossings:
      - scheme
    * - ``core_rst_n``, ``ring_rst_n``, ``trst_n``
      - own domain
-     - asserted asynchronously, released through a two-flop reset
-       synchronizer
+     - asserted and released 2 to 3 cycles of its clock after the pin changes,
+       through a two-flop synchronizer without asynchronous clear. It needs the
+       clock running.
    * - ``trst_n``
      - TAP state, instruction register, MBIST run bit
      - asynchronous reset, acts without ``tck``. Release it with ``tck``
@@ -652,10 +653,9 @@ build.
   observable, and the sign-off bench has no test for them: a way parity error
   on a valid line, the sampling buffer refilled after a slice reset in
   mid-traffic, ``sts_wlk_idle`` while a lookup is in the compare slot, and the
-  LRU order over more than four lines of one set. The own slice tests
-  (``make check-slice-gaps``) now check all but the sampling buffer, whose
-  mutant changes only which invalid entry a new page takes. The interface does not state which invalid sampling entry a new page
-  takes, nor the replacement order.
+  pseudo-LRU order over more than four lines of one set. The own slice tests
+  (``make check-slice-gaps``) check all but the sampling buffer, whose mutant
+  changes only which invalid entry a new page takes.
 - The static IR drop of the top's VSS is 1.71% against its 1.8% share, at the
   level-7 heap register files, where the margin is smallest. A change of the
   west column's grid or bumps needs a new IR run.

@@ -504,6 +504,8 @@ Completions
 - Each accepted completion updates the newest field of its line (see `Update of
   a field`_) and leaves its entry dirty in the buffer. Its page also merges into
   the sampling buffer. Completions never wait for forwarding.
+- Each set replaces by tree pseudo-LRU (design plan, section Data formats).
+  Completions update it, and lookups and walker frames do not.
 
 Metadata writes
 ~~~~~~~~~~~~~~~
@@ -530,21 +532,24 @@ Lookups
 A host write asks its slice for the line's field before the controller
 re-encodes the line's ECC.
 
-- ``wlk_req_ready`` is high when the 2-entry lookup queue has room,
-  ``cfg_enable`` is high and the slice is out of reset.
+- ``wlk_req_ready`` is registered. It is high when ``cfg_enable`` is high, the
+  slice is out of reset, and the 2-entry lookup queue has a place for a lookup
+  at this edge even if one was taken at the edge before. It can therefore be
+  low for a cycle with one place free.
 - Each accepted lookup gets exactly one ``wlk_rsp_valid`` pulse. Responses come in
   the order of the requests.
 - **Lookup bound.** With no other lookup ahead, ``wlk_rsp_valid`` is high at
   most 7 cycles after the acceptance edge (edge 0, response in cycle 7 at the
   latest), whatever completions or scrub frames are in flight. With one lookup
-  ahead the bound is 11 cycles.
+  ahead the bound is 11 cycles. Every lookup is answered within 11 cycles of its
+  acceptance edge, however many are ahead. A lookup ahead is one accepted and
+  not yet issued.
 - **Lookup bound during a drain.** While ``cfg_drain_req`` is high the bounds
   are 9 cycles with no lookup ahead and 13 with one ahead, because a drain turn
-  can take one frame ahead of a waiting lookup. A lookup ahead is one accepted
-  and not yet issued. Every lookup accepted while ``cfg_drain_req`` is high is
-  answered within 13 cycles of its acceptance edge, however many are ahead. A controller that keeps rule C8
-  never meets a drain turn, so for it the bounds of 7 and 11 cycles hold
-  throughout.
+  can take one frame ahead of a waiting lookup. Every lookup accepted while
+  ``cfg_drain_req`` is high is answered within 13 cycles of its acceptance
+  edge, however many are ahead. A controller that keeps rule C8 never meets a
+  drain turn, so for it the bounds of 7 and 11 cycles hold throughout.
 - Hit: the response carries the newest field of the line, from the buffer, the
   victim of the operation ahead or the write-back queue. Miss: the slice holds
   no field newer than the one memory will hold after every metadata write
@@ -622,11 +627,11 @@ models).
        memory holds the newest field). While ``ch_cpl_enable`` is low, the
        completions that it does not present go uncounted.
    * - C8
-     - presents completions and lookups together at no more than the
-       subchannel's line rate of one line per 2.036 cycles over any window, so
-       that at least one frame in any 57 in a row is left to the walker. Above that rate nothing is lost,
-       but the scrub pass waits for free frames, and lookups during a drain meet
-       drain turns.
+     - presents at most 1 + W / 2.036 completions and lookups together in any
+       window of W cycles (the subchannel's line rate), so that at least one
+       frame in any 57 in a row is left to the walker. Above that rate nothing
+       is lost, but the scrub pass waits for free frames, and lookups during a
+       drain meet drain turns.
 
 The protocol models lose a field or hang when C1, C2, C4 or C5 is dropped, so
 each of them is needed. C8 bounds only the time of a scrub pass, and with it
@@ -687,6 +692,10 @@ the outcome, or says that the order is free and that either order is correct.
      - A presented metadata write is withdrawn by a core reset or by isolation
        after a power-good loss. Its field is lost. Counts are statistics, so this
        is accepted.
+   * - completion presented across a core reset or power-good loss
+     - Taken after the next power-up with the field it carries, even where a
+       host write has since stored a newer one, which its later write-back
+       replaces. Accepted, like the metadata that the reset loses.
    * - two slices forwarding at once
      - The merge spine serves its inputs round robin. The order of candidates
        from different slices is free.
@@ -709,12 +718,13 @@ Sampling and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - Each accepted completion merges its page into the slice's sampling buffer of
-  ``SAMPLE_ENTRIES`` entries: a matching entry's count rises by one (held at
-  4095). Otherwise the page replaces an entry and starts at count 1. The replaced
-  entry is an invalid one if any, else the valid entry with the least count that
-  is not forward-pending, else the forward-pending entry with the least count,
-  which is dropped and counted (``evt_sample_drop``). Ties go to the lowest entry
-  index. The choice is exact at the full completion rate.
+  ``SAMPLE_ENTRIES`` (40) entries: a matching entry's count rises by one (held
+  at 4095). Otherwise the page replaces an entry and starts at count 1. The
+  replaced entry is the invalid entry with the lowest index if any, else the
+  valid entry with the least count that is not forward-pending, else the
+  forward-pending entry with the least count, which is dropped and counted
+  (``evt_sample_drop``). Ties go to the lowest entry index. The choice is exact
+  at the full completion rate.
 - On every epoch tick, each valid entry whose count before the tick is at least
   ``cfg_hot_threshold`` becomes forward-pending (an entry already pending stays
   so), and then every count is halved. The threshold used is the one at the
@@ -741,9 +751,10 @@ every MBIST run, finished or stopped, it is all zero (empty).
   them one at a time in the order in which the heap took them. One insert is
   taken every 4 cycles, and a dropped candidate takes one cycle. The 4-entry
   insert queue absorbs bursts.
-- A forwarded candidate is lost only by a drop, so ``HEAP_INSERTS`` plus
+- Every forwarded candidate is inserted or dropped, so ``HEAP_INSERTS`` plus
   ``HEAP_DROPS`` equals the sum of the slices' ``FWD`` counters once the spine
-  is empty.
+  is empty, except after a power-good loss, which can leave the last events of
+  each slice uncounted. An insert into a full heap evicts the root, uncounted.
 
 **Heap-duplicate bound.** The heap does not search for duplicates. A page can
 stand in the heap once for each epoch tick since the last drain and for each
@@ -762,8 +773,10 @@ Migration drain
   and presents each non-empty one as a beat (``mig_rsp_last`` 0), writing zero
   behind it. It ends with exactly one end marker beat: ``mig_rsp_last`` 1,
   count 0, page 0. The engine must not take the end marker as a candidate.
-- An empty heap returns only the end marker. A slot takes 2 cycles, so without
-  back-pressure the end marker comes about 514 cycles after the request.
+- An empty heap returns only the end marker. A slot takes 2 cycles. With every
+  beat taken at once the end marker is taken 514 cycles after the edge that
+  accepts the request, empty or full, and up to 16 cycles later while an insert
+  taken up to the edge after that one sifts down.
 - A drain that MBIST interrupts pauses while MBIST and the clear that follows
   it run. It then reads the rest of the cleared heap and ends with its end
   marker as usual.
@@ -784,7 +797,8 @@ sees a one-cycle ``epoch_tick``. The new epoch appears at the slice pins and in
 the ``EPOCH`` register in the cycle in which ``epoch_tick`` is high. The length
 is taken in reset and at each tick, so a write of ``EPOCH_LEN`` applies from the
 next epoch, and the first epoch after core reset has the reset value of 65,536
-cycles.
+cycles. The first ``epoch_tick`` is high at the slice pins in cycle 65,538,
+counting as edge 0 the first ``core_clk`` edge at which ``core_rst_n`` is high.
 
 Completions near a tick. Let cycle *t* be the cycle in which ``epoch_tick`` is
 high at the slice pins. A completion accepted at an edge more than 16 cycles
@@ -948,7 +962,8 @@ their values while the slices are off.
        the clamp. It reads 0x5 while the slices are off.
 
 Every other word answers with error. ``CPL_HIT`` plus ``CPL_MISS`` equals the
-completions accepted once the pipeline is empty.
+completions accepted once the pipeline is empty, except after a power-good loss,
+which can leave the last events of each slice uncounted.
 
 
 Supply sequencer
@@ -1159,7 +1174,8 @@ release that none of them changes.
        Dirty metadata and the sampling buffers are lost. A running MBIST
        stops. The TAP keeps its instruction and MBIST_CTRL, and a run bit still
        high does not restart MBIST. After release, the heap clear runs for 48
-       cycles.
+       cycles. A migration drain in flight ends with no further beat and no end
+       marker.
      - Channel ports are clamped from the first cycle in which the reset takes
        effect and stay so until software powers the slices up. Presented
        metadata writes are withdrawn. ``mig_req_ready`` stays low until the

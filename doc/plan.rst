@@ -92,8 +92,9 @@ good parity.
 
 Pseudo-LRU. Bit 20 points to the pair that holds the victim (0 ways 0 and 1,
 1 ways 2 and 3), bit 21 to the victim within ways 0 and 1, bit 22 to the victim
-within ways 2 and 3. An access to a way turns the bits on its path away from it.
-A new entry goes to the lowest invalid way, else to the way the bits point to.
+within ways 2 and 3. A completion's access to a way turns the bits on its path
+away from it, and lookups and walker frames leave the bits. A new entry goes to
+the lowest invalid way, else to the way the bits point to.
 
 
 Slice

@@ -48,19 +48,19 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage"]
-reason = "core reset, asserted asynchronously and released through its two-flop synchronizer"
+reason = "core reset, asserted and released 2 to 3 core cycles after the pin changes, through a two-flop synchronizer without asynchronous clear; it needs the core clock running"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
 to = ["u_slice_*.rst_n", "u_merge_*.head_entry", "u_merge_*.head_valid", "u_merge_*.spare_entry", "u_merge_*.spare_valid", "u_regs.drained_q", "u_regs.idle_q", "u_regs.slice_event", "u_regs.wlk_idle_q", "u_mbist.done_q", "u_mbist.fail_q", "u_supply_seq.drained_q", "u_supply_seq.idle_q", "u_supply_seq.wlk_idle_q", "u_ring_top.core_rsp_data"]
-reason = "the core reset pin forces isolation on and the slice resets low without a clock; a register behind a clamp may take the change at any point, and the synchronized core reset clears it 2 to 3 cycles later; at the pin's release the sequencer's registers still hold isolation on and the slices in reset, so nothing behind the pin changes then"
+reason = "the core reset pin forces isolation on and the slice resets low without a clock; a register behind a clamp may take the change at any point, and the synchronized core reset clears it, or the valid bit that qualifies it, 2 to 3 cycles later; the top ring node's response data register has no reset and may load SEQ_STATUS as the pin changes its iso_en and hp_switch_en bits, and the acknowledge then holds it stable until the ring side takes it on the synchronized acknowledge; at the pin's release the sequencer's registers still hold isolation on and the slices in reset, so nothing behind the pin changes then"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage"]
-reason = "ring reset, asserted asynchronously and released through its two-flop synchronizer"
+reason = "ring reset, asserted and released 2 to 3 ring cycles after the pin changes, through a two-flop synchronizer without asynchronous clear; it needs the ring clock running"
 
 [[crossing]]
 scheme = "reset"
