@@ -279,8 +279,8 @@ flow-check: flow
 	python3 scripts/check_flow.py hpt_slice --build $(B)
 	python3 scripts/check_flow.py hpt_top --build $(B)
 
-# Bench, mutants and the lock at both levels, side by side; each run has a folder of its own
-FUNCTION_CHECKS := lock$(comma)design$(comma)bench$(comma)mutants
+# Lock, design, bench, coverage and mutants at both levels, side by side; each run has a folder of its own
+FUNCTION_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 function-checks:
 	@mkdir -p $(B)/signoff
 	signoff run signoff/hpt_slice.toml --only $(FUNCTION_CHECKS) -j 7 --out $(B)/signoff/hpt_slice.function \

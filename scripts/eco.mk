@@ -195,12 +195,12 @@ eco-checks: eco-top-layout eco-flow-check eco-routed eco-netlist-sims eco-clamps
 
 # CONTINUOUS INTEGRATION
 # The ECO's stage on the released slice through detailed routing and the final checks of the router, and the
-# top's bench on the patched RTL. Mutants, the slice's own bench run and the rest of sign-off are left to
-# make signoff.
+# top's bench and coverage on the patched RTL. Mutants, the slice's own bench run and the rest of sign-off are
+# left to make signoff.
 .PHONY: eco-ci
 eco-ci: eco-slice eco-flow-check
 	@mkdir -p $(B)/signoff
-	signoff run signoff/hpt_top_eco1.toml --only lock,design,bench -j 8 --out $(B)/signoff/hpt_top-eco1.function
+	signoff run signoff/hpt_top_eco1.toml --only lock,design,bench,coverage -j 8 --out $(B)/signoff/hpt_top-eco1.function
 
 # HAND-OFF
 # The release's hand-off rules on the ECO's levels and sign-off runs, into a folder of the ECO

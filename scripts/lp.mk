@@ -187,11 +187,11 @@ signoff-hpt_top-lp: lp signoff-hpt_slice-lp
 
 # CONTINUOUS INTEGRATION
 # Release 1.2's slice through detailed routing beside release 1.0's flow, its router and slack checks, and
-# the bench on its RTL. Its sign-off and own checks are left to make signoff.
+# the bench and coverage on its RTL. Its mutants, sign-off and own checks are left to make signoff.
 .PHONY: ci-flows lp-ci
 ci-flows:
 	$(MAKE) -j 2 flow lp-route
 
 lp-ci: lp-flow-check
 	@mkdir -p $(B)/signoff
-	signoff run signoff/hpt_slice_lp.toml --only lock,design,bench -j 8 --out $(B)/signoff/hpt_slice-lp.function
+	signoff run signoff/hpt_slice_lp.toml --only lock,design,bench,coverage -j 8 --out $(B)/signoff/hpt_slice-lp.function
