@@ -105,6 +105,7 @@ module hpt_top
   logic [COUNT_W-1:0]                hot_threshold;
   logic [EPOCH_W-1:0]                epoch;
   logic                              epoch_tick;
+  logic                              forward_busy;
 
   // SLICE OUTPUTS BEFORE THE CLAMPS
   logic [SLICES-1:0]                 slice_cpl_ready;
@@ -1222,6 +1223,7 @@ module hpt_top
     .sts_drained    (all_drained),
     .sts_wlk_idle   (all_wlk_idle),
     .mbist_accepted (bist_accepted),
+    .epoch_tick     (epoch_tick),
     .iso_en         (iso_request),
     .slice_rst_n    (slice_rst_n),
     .slice_clk_en   (slice_clk_en),
@@ -1298,6 +1300,8 @@ module hpt_top
   );
 
   // HEAP AND MIGRATION PORT
+  assign forward_busy = (|fwd_valid) || (|spine_valid) || (heap_queue_level != 8'd0);
+
   top_heap u_heap (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
@@ -1337,6 +1341,8 @@ module hpt_top
     .mig_rsp_last  (mig_rsp_last),
     .drain_start   (drain_start),
     .drain_busy    (drain_busy),
+    .epoch_tick    (epoch_tick),
+    .forward_busy  (forward_busy),
     .clear_busy    (heap_clear_busy),
     .rsp_valid     (heap_rsp_valid),
     .rsp_ready     (heap_rsp_ready),

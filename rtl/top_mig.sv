@@ -17,6 +17,8 @@ module top_mig
   // HEAP
   output logic                 drain_start,
   input  logic                 drain_busy,
+  input  logic                 epoch_tick,
+  input  logic                 forward_busy,     // a candidate in a slice's forward queue, the spine or the insert queue
   input  logic                 clear_busy,
   input  logic                 rsp_valid,
   output logic                 rsp_ready,
@@ -30,7 +32,11 @@ module top_mig
   // REQUEST
   // A drain stays open from its request until the engine takes its end marker, and no
   // request is accepted meanwhile.
+  localparam int TICK_HOLD_CYCLES = 16;
+
   logic                    ready_q;
+  logic [4:0]              tick_hold;
+  logic                    forward_wait;
   logic                    request_take;
   logic                    end_take;
   logic                    drain_open;
@@ -43,13 +49,31 @@ module top_mig
   assign end_take = mig_rsp_valid && mig_rsp_ready && mig_rsp_last;
   assign drain_open_next = (drain_open || request_take) && !end_take;
 
+  // FORWARD WAIT
+  // The heap takes no candidate while a drain runs. No drain starts while candidates are on
+  // their way to the heap, or in the cycles after an epoch tick before the slices present the
+  // pages that it releases, so the candidates that waited during one drain are in the next.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_hold <= '0;
+      forward_wait <= 1'b0;
+    end else begin
+      if (epoch_tick) begin
+        tick_hold <= 5'(TICK_HOLD_CYCLES);
+      end else if (tick_hold != '0) begin
+        tick_hold <= tick_hold - 5'd1;
+      end
+      forward_wait <= forward_busy || epoch_tick || (tick_hold != '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       drain_start <= 1'b0;
       drain_open <= 1'b0;
     end else begin
-      ready_q <= !drain_open_next && !drain_busy;
+      ready_q <= !drain_open_next && !drain_busy && !forward_wait;
       drain_start <= request_take;
       drain_open <= drain_open_next;
     end

@@ -153,8 +153,12 @@ module top_tap
     endcase
   end
 
-  always_ff @(negedge tck) begin
-    if (!tck_rst_n) begin
+  // TDO drives a port, so it resets asynchronously on trst_n like the TAP state and reads zero in
+  // Test-Logic-Reset before TCK runs.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_q <= 1'b0;
+    end else if (!tck_rst_n) begin
       tdo_q <= 1'b0;
     end else begin
       tdo_q <= shift_out;

@@ -71,8 +71,8 @@ reason = "TAP reset into the TCK-domain reset synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.ctrl_run", "u_tap.ir", "u_tap.ir_shift", "u_tap.run_blocked", "u_tap.tap_state"]
-reason = "the TAP state, instruction register and MBIST run bit reset asynchronously on trst_n so that it acts without TCK; the tester releases trst_n with TCK stopped"
+to = ["u_tap.ctrl_run", "u_tap.ir", "u_tap.ir_shift", "u_tap.run_blocked", "u_tap.tap_state", "u_tap.tdo_q"]
+reason = "the TAP state, instruction register, MBIST run bit and TDO register reset asynchronously on trst_n so that it acts without TCK; the tester releases trst_n with TCK stopped"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -73,7 +73,6 @@ module hpt_power_x_tb;
 
   localparam realtime CORE_PERIOD = 0.892857ns;
   localparam realtime RING_PERIOD = 5.0ns;
-  localparam realtime TCK_PERIOD = 20.0ns;
   localparam realtime RESET_HOLD = 400.0ns;
 
   // LOAD SWITCH
@@ -106,7 +105,7 @@ module hpt_power_x_tb;
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
-  always #(TCK_PERIOD / 2) tck = ~tck;
+  // TCK stays low, as in service, so the TAP leaves reset on trst_n alone
 
   // RING DRIVER
   logic                      ring_in_valid = 1'b0;
@@ -260,6 +259,16 @@ module hpt_power_x_tb;
   bit checking = 1'b0;
   bit reported [string];
 
+  task automatic expect_zero(string name, logic value);
+    if (value !== 1'b0) begin
+      failures++;
+      if (!reported.exists({name, " zero"})) begin
+        reported[{name, " zero"}] = 1'b1;
+        $error("%s is %b at %0t, expected 0 in Test-Logic-Reset", name, value, $realtime);
+      end
+    end
+  endtask
+
   task automatic expect_known(string name, logic [511:0] value);
     if ($isunknown(value)) begin
       failures++;
@@ -282,6 +291,7 @@ module hpt_power_x_tb;
     expect_known("ring_in_ready", ring_in_ready);
     expect_known("ring_out_valid", ring_out_valid);
     expect_known("tdo", tdo);
+    expect_zero("tdo", tdo);
     expect_known("hp_switch_en", hp_switch_en);
   endtask
 

@@ -148,24 +148,33 @@ if {$mode ne "scan_shift"} {
 }
 
 # ISOLATION
-# iso_en falls at the edge at which cfg_enable and both channel enables rise, and rises as the sequencer
-# leaves draining, three cycles before hp_switch_en falls. At the release every ready, valid, event, forward
-# valid and status output of a slice already shows its clamp value, since nothing has been presented since
-# the slice reset. At isolation every valid, event, forward valid and status output does too, since the
-# slice is drained and idle. A ready may still be high then, but the enables have been low for longer than
-# the stop latency, so no valid is presented that it could take. Channel and forward data are read only
-# with their valid. So no transfer depends on a clamped value in the cycle after iso_en changes, and the
-# paths through the clamp enables get two cycles. The bench asserts this at both edges. sts_drained is
-# still high when iso_en rises, so its clamp (spine bit 47) keeps one cycle. After a power-good loss the
-# sequencer isolates at once, and the slice outputs are invalid anyway.
-set clamp_enables {}
-foreach pin [get_pins {u_clamp_channel_*/B u_clamp_status_*/B u_clamp_spine_*/B}] {
-  if {![string match {u_clamp_spine_*g_bit*47*} [get_full_name $pin]]} {
-    lappend clamp_enables $pin
+# iso_en falls at the edge at which cfg_enable and both channel enables rise. In a power-down it rises
+# three cycles before hp_switch_en falls, once the sequencer has seen the slices drained for the settle
+# time after the lookup stop, and no epoch tick reaches a slice from the lookup stop on. After a
+# power-good loss it rises within 4 cycles, while the slices may still be running. Every clamp of a
+# handshake, event, status or MBIST done bit is timed in one cycle, so those ports read either the slice's
+# value or the clamp value at the edge after iso_en changes. The data bits behind them (channel address
+# and fields, lookup hit, forward page and count, MBIST fail bits, scan outputs) are read only with their
+# valid or done bit, which shows its clamp value at that edge, so their clamps get two cycles. The bench
+# checks the channel handshakes at both isolation edges, and that a power-down forwards every page that a
+# late epoch tick releases before isolation.
+set clamp_data {}
+foreach pin [get_pins {u_clamp_channel_*/B u_clamp_spine_*/B}] {
+  set name [get_full_name $pin]
+  if {![regexp {g_bit\\?\[([0-9]+)\\?\]} $name match bit]} {
+    error "isolation: no bit index in clamp pin $name"
+  }
+  if {[string match {u_clamp_channel_*} $name]} {
+    set data [expr {($bit >= 2 && $bit <= 57) || $bit >= 60}]   ;# address, write field, hit, lookup field
+  } else {
+    set data [expr {($bit >= 1 && $bit <= 46) || $bit >= 56}]   ;# page, count, MBIST fail, scan
+  }
+  if {$data} {
+    lappend clamp_data $pin
   }
 }
-set_multicycle_path -setup 2 -through $clamp_enables      ;# iso_en settles two cycles before any read
-set_multicycle_path -hold 1 -through $clamp_enables       ;# hold stays at the launching edge
+set_multicycle_path -setup 2 -through $clamp_data      ;# data read only with its valid, clamped in one cycle
+set_multicycle_path -hold 1 -through $clamp_data       ;# hold stays at the launching edge
 
 # ASYNCHRONOUS INPUTS
 # Resets and power-good enter through synchronizers. Each is bounded to one period of the clock that
@@ -189,7 +198,7 @@ set_false_path -hold -from [get_ports hp_power_good]                            
 # the data inputs of the ring and TCK registers. A shift takes the scan inputs of those registers, so these
 # paths are left out of the bounds and are not timed.
 set ring_reset_sync [get_cells {u_ring_reset_sync.stage*}]
-set tap_reset_registers [get_cells {u_tck_reset_sync.stage* u_tap.tap_state* u_tap.ir* u_tap.ctrl_run* u_tap.run_blocked*}]
+set tap_reset_registers [get_cells {u_tck_reset_sync.stage* u_tap.tap_state* u_tap.ir* u_tap.ctrl_run* u_tap.run_blocked* u_tap.tdo_q*}]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync $ring_period   ;# into the ring reset synchronizer
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync                             ;# asynchronous, no hold
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] -to $tap_reset_registers $tck_period   ;# TAP reset and its synchronizer
