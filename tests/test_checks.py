@@ -57,6 +57,12 @@ def test_power_cycle_passes_on_the_rtl(tmp_path):
     assert status == 0, output
 
 
+def test_power_cycle_fails_when_tdo_waits_for_tck(tmp_path):
+    status, output = run("check_power_x.py", "--override", CASES / "power_tdo_unreset", work=tmp_path)
+    assert status == 1
+    assert "expected 0 in Test-Logic-Reset" in output
+
+
 def test_power_cycle_fails_when_the_clamps_pass_unknowns(tmp_path):
     status, output = run("check_power_x.py", "--override", CASES / "power_clamp_open", work=tmp_path)
     assert status == 1

@@ -23,6 +23,7 @@ module top_supply_seq
   input  logic                sts_drained,
   input  logic                sts_wlk_idle,
   input  logic                mbist_accepted,
+  input  logic                epoch_tick,
 
   // SLICE CONTROL, COMMON TO ALL SLICES
   output logic                iso_en,
@@ -248,9 +249,12 @@ module top_supply_seq
           end
         end
 
-        // Lookups presented within the stop latency are still answered
+        // Lookups presented within the stop latency are still answered. An epoch tick makes the
+        // slices forward again, and their drained status falls within 6 cycles of it, so the settle
+        // time starts again at a tick and runs only while every slice reads drained. Isolation then
+        // finds them idle.
         ST_DRAIN_WLK: begin
-          if (count >= STEP_COUNT_W'(STOP_LATENCY) && wlk_presented) begin
+          if (count >= STEP_COUNT_W'(STOP_LATENCY) && (wlk_presented || epoch_tick || !drained_q)) begin
             count_next = STEP_COUNT_W'(STOP_LATENCY);
           end else if (count == STEP_COUNT_W'(STOP_LATENCY + SETTLE_CYCLES)) begin
             count_next = count;
