@@ -183,13 +183,13 @@ eco-flat: $(ECO_TOP)/flat/slow.rpt $(ECO_TOP)/flat/fast.rpt
 eco-ir-budget:
 	python3 scripts/ir_budget.py $(B)/signoff/hpt_slice-eco1/report.json $(B)/signoff/hpt_top-eco1/report.json
 
-# The top's own layout is release 1.0's, byte for byte, which the frozen check of the sign-off, starting from
+# The top's own layout is the base flow's, byte for byte, which the frozen check of the sign-off, starting from
 # the released netlist, does not see whole
 .PHONY: eco-top-layout
 eco-top-layout: $(addprefix $(ECO_TOP)/6_final.,odb def v spef)
 	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
-	  cmp -s $(B)/hpt_top/$$file $(ECO_TOP)/$$file || { echo "eco: $(ECO_TOP)/$$file differs from release 1.0's"; exit 1; }; \
-	done; echo "eco: the top's database, DEF, netlist and parasitics are release 1.0's: pass"
+	  cmp -s $(B)/hpt_top/$$file $(ECO_TOP)/$$file || { echo "eco: $(ECO_TOP)/$$file differs from the base flow's"; exit 1; }; \
+	done; echo "eco: the top's database, DEF, netlist and parasitics are the base flow's: pass"
 
 eco-checks: eco-top-layout eco-flow-check eco-routed eco-netlist-sims eco-clamps eco-scan eco-flat eco-ir-budget
 

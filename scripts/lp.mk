@@ -158,11 +158,11 @@ lp-flat: $(LP_TOP)/flat/slow.rpt $(LP_TOP)/flat/fast.rpt
 lp-ir-budget:
 	python3 scripts/ir_budget.py $(B)/signoff/hpt_slice-lp/report.json $(B)/signoff/hpt_top-lp/report.json
 
-# The top's own layout is release 1.0's, byte for byte
+# The top's own layout is the base flow's, byte for byte
 lp-top-layout: $(addprefix $(LP_TOP)/6_final.,odb def v spef)
 	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
-	  cmp -s $(B)/hpt_top/$$file $(LP_TOP)/$$file || { echo "lp: $(LP_TOP)/$$file differs from release 1.0's"; exit 1; }; \
-	done; echo "lp: the top's database, DEF, netlist and parasitics are release 1.0's: pass"
+	  cmp -s $(B)/hpt_top/$$file $(LP_TOP)/$$file || { echo "lp: $(LP_TOP)/$$file differs from the base flow's"; exit 1; }; \
+	done; echo "lp: the top's database, DEF, netlist and parasitics are the base flow's: pass"
 
 lp-checks: lp-top-layout lp-flow-check lp-routed lp-netlist-sims lp-clamps lp-scan lp-flat lp-ir-budget
 

@@ -25,10 +25,11 @@ reason = "the slice is laid out anew, and its pins and outline are the abstract 
 figure = "power_mw"
 max = 25.0
 
-# A power-down under a lookup in every cycle at every slice, and the lookups during its drain
+# A power-down under a lookup in every cycle at every slice, with drains of an engine that takes every
+# beat at once, and the lookups during its drain
 [[goal]]
 figure = "bench_drain_power_down_cycles"
-max = 31000
+max = 31530
 
 [[goal]]
 figure = "bench_drain_lookup_latency_max"

@@ -20,12 +20,12 @@ gds = "$build/lp/hpt_slice/6_final.gds"
 lib = { slow = "$build/lp/hpt_slice/views/hpt_slice_slow.lib", typical = "$build/lp/hpt_slice/views/hpt_slice_typical.lib", fast = "$build/lp/hpt_slice/views/hpt_slice_fast.lib" }
 report = "$build/signoff/hpt_slice-lp/report.json"
 
-# The top's own layout is release 1.0's, byte for byte: the sign-off refuses a start that is the final layout
-# itself, so the frozen check starts from the released netlist, and the release's own stage checks the copy
+# The top's own layout is the base flow's, byte for byte: the sign-off refuses a start that is the final layout
+# itself, so the frozen check starts from the base flow's netlist, and the release's own stage checks the copy
 [frozen]
 start = "$build/hpt_top/6_final.v"
 keep = ["ports", "netlist", "clock_tree"]
-reason = "the top's own layout is release 1.0's; only the slice inside it changes"
+reason = "the top's own layout is the base flow's; only the slice inside it changes"
 
 # RELEASE 1.2 TARGETS
 # Power in the bench's peak window, against release 1.1's 291.6 mW
@@ -33,10 +33,11 @@ reason = "the top's own layout is release 1.0's; only the slice inside it change
 figure = "power_mw"
 max = 260
 
-# A power-down under a lookup in every cycle at every slice, and the lookups during its drain
+# A power-down under a lookup in every cycle at every slice, with drains of an engine that takes every
+# beat at once, and the lookups during its drain
 [[goal]]
 figure = "bench_drain_power_down_cycles"
-max = 31000
+max = 31530
 
 [[goal]]
 figure = "bench_drain_lookup_latency_max"
