@@ -267,8 +267,8 @@ Findings of the build
 
 These cases were found after the RTL and the layout existed, by the bench, by
 sign-off or while we wrote the constraints' reasons. Each held for the design
-as it then stood. B1 to B5 and B7 were fixed in release 1.0, and B6 by ECO 1
-in release 1.1.
+as it then stood. B1 to B5 and B7 were fixed in release 1.0, B6 by ECO 1
+in release 1.1, and B8 to B10 in release 1.1's top.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +300,8 @@ in release 1.1.
        lookups together within line rate). Release 1.1: ECO 1, the drain turn
        (see the plan, section ECO 1: drain turn). After 56 lookup frames in a
        row the walker takes the next frame that it can, and a power-down ends
-       within 31,000 cycles whatever the lookup rate.
+       within the bound of the interface specification (section Drain)
+       whatever the lookup rate.
      - * ``lookup``, 4,000 cycles of lookups in every cycle while draining,
          then line rate
        * ``drain``, power-down under a lookup in every cycle at every slice
@@ -362,6 +363,53 @@ in release 1.1.
      - * reset check, power-on with every clock stopped (failed on the RTL
          of 5a5d9b6, passes now)
        * sign-off ``gatesim`` at the top, 20 of 20 on d7865c1 and on f1d74a9
+   * - B8
+     - ``trst_n`` with TCK stopped, in Shift-DR of BYPASS with ``tdo`` at 1,
+       or at power-up with TCK never toggled. The TDO register reset only on
+       the TCK-domain reset behind its synchronizer, so ``tdo`` kept its value
+       (X in four-state simulation) until the first falling edge of TCK.
+     - medium
+     - The TDO register resets asynchronously on ``trst_n``, like the TAP
+       state. It was the only TCK register that drives a port. The four-state
+       power-cycle check holds TCK still, as a chip in service does.
+     - * ``tap_reset``, both cases (fails before the fix)
+       * power-cycle check, ``tdo`` 0 throughout with TCK still (fails
+         before the fix)
+   * - B9
+     - A migration engine that asks for the next drain as soon as it has
+       taken an end marker. The heap takes no insert during a drain and one
+       every 4 cycles between them, so each later drain returned one of the
+       tick's candidates. In a power-down the slices' drained status waits
+       for their forward queues, so draining lasted as long as the engine
+       kept draining (68,940 cycles seen). The plan's bound also left out the
+       drain that holds the inserts.
+     - high
+     - ``mig_req_ready`` stays low from 2 cycles after an epoch tick, and
+       while a candidate is in a slice's forward queue, the spine or the
+       insert queue, so the next drain holds every candidate that waited. The
+       power-down bound counts one drain: 31,530 cycles with an engine that
+       takes every beat at once.
+     - * ``mig_back_to_back`` (fails before the fix)
+       * ``drain_engine``, back-to-back drains from 8 cycles after a late
+         tick (fails before the fix), a single drain 8 cycles after it, and
+         one accepted in the cycle of the tick
+   * - B10
+     - An epoch tick between 2 cycles before and 7 cycles after
+       ``ch_wlk_enable`` falls in a power-down. The sequencer read the
+       drained status only before the lookup stop, so the slices forwarded
+       the tick's pages until ``iso_en`` rose, the clamp cut transfers in
+       flight, and HEAP_INSERTS plus HEAP_DROPS no longer matched the FWD
+       sum. The clamp multicycle path rested on the slices being idle, and
+       after a power-good loss they are not.
+     - high
+     - Isolation waits until every slice has read drained for 8 cycles in a
+       row with no tick, so a late tick's pages are forwarded first. Only the
+       clamps of data bits read with a valid keep two cycles; every
+       handshake, event and status clamp is timed in one cycle, and the
+       power-good lead counts to the settled data clamps (6 cycles).
+     - * ``late_tick``, ticks from 2 cycles before to 7 after the lookup stop
+         (fails before the fix)
+       * sign-off ``slack`` and ``exceptions`` at the top
 
 Review of ECO 1
 ---------------

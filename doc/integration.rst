@@ -14,17 +14,18 @@ budgets, test access and the delivered views. The behaviour at the ports is
 specified in the Fortore-HPT interface specification, and the inside in the
 Fortore-HPT design plan. Two releases exist. Release 1.0 is the build of
 commit f1d74a9, whose sign-off runs are recorded in the run record Closure of
-both levels on one commit. Release 1.1 is release 1.0 with ECO 1, the drain
-turn, patched into the routed slice (run record ECO 1), and it is the one
-handed off now. Figures said to come from the build are those of release 1.0
+both levels on one commit. Release 1.1 is release 1.0's slice with ECO 1, the
+drain turn, patched into its routed layout (run record ECO 1), inside a top
+made again with three repairs (design review, findings B8 to B10, and run
+record Release 1.1 repairs), and it is the one handed off now. Figures said to come from the build are those of release 1.0
 unless release 1.1 is named.
 
 What changes for the chip in release 1.1:
 
-- A power-down ends within 31,000 cycles of the request whatever the lookup
-  rate (interface specification, section Drain). In release 1.0 a controller
-  that presents lookups above its line rate held it in draining for as long as
-  it did so.
+- A power-down ends within 31,530 cycles of the request whatever the lookup
+  rate, with a migration engine that takes every beat at once (interface
+  specification, section Drain). In release 1.0 a controller that presents
+  lookups above its line rate held it in draining for as long as it did so.
 - While a drain runs, a lookup can wait one frame for a drain turn, so it is
   answered within 9 cycles with no lookup ahead and 13 with one or more ahead,
   against 7 and 11 outside a drain. A controller that keeps rule C8 never meets
@@ -33,8 +34,17 @@ What changes for the chip in release 1.1:
   lookup latency during a drain.
 - Each slice has 7 more flops (the turn counter), so its scan chains hold 2,767
   and 2,766 flops.
-- Pins, outline, port budgets, clocks, power grid and the top's own layout are
-  unchanged.
+- ``tdo`` reads 0 from the cycle in which ``trst_n`` is low, with TCK
+  stopped.
+- ``mig_req_ready`` also stays low after an epoch tick until the candidates
+  that it releases are in the heap, so the next drain holds them all
+  (interface specification, section Migration drain).
+- A power-down isolates the slices only after they have forwarded the pages
+  of an epoch tick that comes late in the drain.
+- ``hp_power_good`` must fall at least 6 cycles before VDD_HP leaves its
+  range, against 4 in release 1.0.
+- Pins, outline, port budgets, clocks and power grid are unchanged. The top's
+  own layout is made again from its RTL with these changes.
 
 What changes for the chip in release 1.2, whose release run is still to be
 made (run record Power recovery):
@@ -327,8 +337,10 @@ Power-down, from tracking:
    slices drain.
 3. Once every slice reads drained for 8 cycles in a row, ``ch_wlk_enable``
    falls. Lookups are answered until then.
-4. After 16 cycles, 8 quiet cycles and every slice's lookups idle, ``iso_en``
-   rises and ``cfg_enable`` falls (state powering down).
+4. After 16 cycles, 8 quiet cycles with every slice drained and every slice's
+   lookups idle, ``iso_en`` rises and ``cfg_enable`` falls (state powering
+   down). An epoch tick just before step 3 or in this step delays step 4 until
+   the slices have forwarded its pages.
 5. One cycle later the slice clocks stop, one cycle after that the slice reset
    is asserted, and one cycle after that ``hp_switch_en`` falls.
 6. The state becomes off once the synchronized power-good has read 0 for 256
@@ -340,13 +352,16 @@ takes metadata writes. Without lookups a slice's pass takes 1,538 to about
 cycles from ``ch_cpl_enable`` falling to ``ch_wlk_enable`` falling (design
 plan, section Other margins). In release 1.1 a
 power-down under a lookup in every cycle at every slice reaches off within
-31,000 cycles, and the bench measures 30,449 with an epoch tick late in the
-drain. The switch must
-keep these timings:
+31,530 cycles with a migration engine that takes every beat at once, whatever
+its rate of drain requests (interface specification, section Drain). The
+switch must keep these timings:
 
 - ``hp_power_good`` high only while VDD_HP is within its operating range.
-- ``hp_power_good`` low at least 4 cycles (3.6 ns) before VDD_HP leaves that
-  range, since ``iso_en`` rises at most 4 cycles after the pin falls.
+- ``hp_power_good`` low at least 6 cycles (5.4 ns) before VDD_HP leaves that
+  range. ``iso_en`` rises at most 4 cycles after the pin falls, the clamps of
+  the handshake, event and status outputs settle within the next cycle, and
+  those of the data outputs, which are read only with their valid, within
+  two.
 - After ``hp_switch_en`` falls, ``hp_power_good`` must fall and stay low. The
   sequencer stays in powering down until it has read 0 for 256 cycles in a
   row, and a new power-up starts only from off.
@@ -643,6 +658,12 @@ build.
   lookup waiting, so a controller that presents a lookup in every cycle keeps
   the slices in draining for as long as it does so. Nothing is lost, and rule
   C8 excludes the case. Release 1.1 closes it with ECO 1.
+- In release 1.0 only: ``tdo`` keeps its value after ``trst_n`` until TCK
+  runs, a migration engine that drains back to back gets one candidate a
+  drain and can hold a power-down in draining, and an epoch tick at the
+  lookup stop lets the clamp cut the slices' forwarding (review findings B8
+  to B10). Its power-good lead of 4 cycles did not count to the settled
+  clamp outputs.
 - Four mutants of the top's draw survive the bench (86.7% caught, against 85%):
   the heap's insert event and a slice's ``bist_start`` without their reset
   values, which only a core reset shorter than the interface's 8 cycles could

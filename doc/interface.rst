@@ -145,8 +145,10 @@ Top ports
      - 1
      - async
      - VDD_HP is up. Two-flop synchronizer. ``iso_en`` rises at most 4
-       cycles after the pin falls, so power-good must fall at least 4 cycles
-       (3.6 ns) before VDD_HP leaves its operating range.
+       cycles after the pin falls. The handshake, event and status clamps
+       settle within the next cycle and the data clamps within two, so
+       power-good must fall at least 6 cycles (5.4 ns) before VDD_HP leaves
+       its operating range.
 
 .. list-table:: Channel ports, per channel (core clock)
    :header-rows: 1
@@ -580,9 +582,12 @@ Drain
 - **Drain bound.** With no completion presented after the drain request and
   every metadata write accepted within 25 cycles, the pass ends within 29,248
   cycles of ``cfg_drain_req`` rising, whatever the lookup rate. A power-down
-  from tracking then reaches state off within 31,000 cycles of the request,
-  with power-good falling within 48 cycles of ``hp_switch_en`` and a migration
-  engine that keeps taking its beats, an epoch tick during the drain included.
+  from tracking then reaches state off within 31,530 cycles of the request,
+  with power-good falling within 48 cycles of ``hp_switch_en``, an epoch tick
+  during the drain included. The bound assumes a migration engine that holds
+  ``mig_rsp_ready`` high whenever a beat is presented, and holds for any rate
+  of drain requests, back to back included. An engine that stalls its beats
+  adds its stalls during the drain accepted last before the tick.
 
 Rules assumed of the channel controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -769,6 +774,13 @@ Migration drain
   after reset and after every MBIST run), while MBIST has the heap's memories,
   and from the edge that accepts a drain until the engine has taken its end
   marker.
+- ``mig_req_ready`` is also low while candidates are on their way into the
+  heap. With ``epoch_tick`` high in cycle *t*, it is low from cycle *t* + 2
+  to cycle *t* + 18. It is low from the second cycle after one in which a
+  slice presents a forward, the spine holds a candidate or the heap's insert
+  queue is not empty, to the second cycle after the last such cycle. The
+  heap takes one candidate every 4 cycles, so after a tick this lasts at most
+  1,280 cycles beyond any drain that holds the inserts.
 - A drain accepted at ``mig_req_valid`` reads the slots in index order 0 to 254
   and presents each non-empty one as a beat (``mig_rsp_last`` 0), writing zero
   behind it. It ends with exactly one end marker beat: ``mig_rsp_last`` 1,
@@ -785,7 +797,8 @@ Migration drain
   drain. Later candidates wait in the insert queue (then in the spine and the
   slices' forward queues). The heap takes them again once the end marker has
   left it for the port's output register, which can be before the engine takes
-  the marker. They are in the next drain and never in this one.
+  the marker. They are never in this drain, and every one of them is in the
+  next, since no drain is accepted until they have all entered the heap.
 
 
 Epoch
@@ -1057,8 +1070,9 @@ tiering_enable is set, else to powering down.
        powering down. Toward test hold, ``cfg_enable`` and ``cfg_drain_req``
        fall, ``iso_en`` stays low and the state is test hold.
      - after 16 cycles, then 8 cycles in a row with no ``ch_wlk_req_valid``
-       high, then the first cycle in which every ``sts_wlk_idle`` is high, so at
-       least 24 cycles after step 3
+       high, no ``epoch_tick`` and every ``sts_drained`` high, then the first
+       cycle in which every ``sts_wlk_idle`` is high, so at least 24 cycles
+       after step 3
    * - 5
      - slice clocks stop
      - 1 cycle after step 4
@@ -1074,7 +1088,11 @@ tiering_enable is set, else to powering down.
        cycles in a row
 
 Between steps 1 and 4 every completion already presented is taken and every
-lookup gets its response. ``iso_en`` therefore never clamps an accepted lookup's
+lookup gets its response. An epoch tick in the last cycles before step 3, or
+between steps 3 and 4, makes the slices forward again. Their ``sts_drained``
+falls within 6 cycles of the tick, and step 4 waits until they have forwarded
+its pages and read drained for 8 cycles. Every slice is therefore drained and
+idle when ``iso_en`` rises. ``iso_en`` therefore never clamps an accepted lookup's
 response or a queued metadata write, except after a power-good loss or a core
 reset. The 8 quiet cycles cover the registers between a presented request and
 the slice status that it clears, and ``cfg_enable`` stays high throughout, so
@@ -1135,8 +1153,8 @@ Resets
 ------
 
 Every flop that holds state has a synchronous reset except the TAP
-controller state, the instruction register and the MBIST run bit, which reset
-asynchronously on ``trst_n``. Flops that hold only data under a valid bit
+controller state, the instruction register, the MBIST run bit and the TDO
+register, which reset asynchronously on ``trst_n``. Flops that hold only data under a valid bit
 (queue entries, pipeline stage registers, the sampling buffer's pages) have no
 reset. Each reset input
 passes a two-flop synchronizer of its domain, so it takes effect 2 to 3 cycles
@@ -1194,7 +1212,7 @@ release that none of them changes.
        acknowledge has fallen, then serves normally.
    * - ``trst_n``
      - Resets the TAP at once, without ``tck``: Test-Logic-Reset, instruction
-       IDCODE, MBIST run request low. A running MBIST stops within 4 core cycles
+       IDCODE, MBIST run request low, ``tdo`` low. A running MBIST stops within 4 core cycles
        and MBIST_STATUS reads not done. Core state is unchanged.
      - The first TCK edge after release is taken normally.
    * - slice ``rst_n``

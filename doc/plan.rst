@@ -1027,8 +1027,9 @@ Other margins
   25,600 cycles, within the drain bound of the interface specification
   (section Drain). ``sts_drained`` also waits for the forward queue and the
   sampling buffer's pending pages. After a tick these are at most 320
-  candidates, which the heap takes in 1,280 cycles, inside the pass, unless
-  a migration drain holds its inserts. With lookups at line rate the pass takes at most 256 x 57 x 2 = 29,184 cycles,
+  candidates, which the heap takes in 1,280 cycles, inside the pass, after
+  at most one migration drain that holds its inserts (section ECO 1, Bounds
+  at N = 56). With lookups at line rate the pass takes at most 256 x 57 x 2 = 29,184 cycles,
   29,248 with the first frame's credits and the pipeline (section ECO 1:
   drain turn).
 - Power-down adds 34 cycles to the slowest slice's pass between the falls of
@@ -1109,7 +1110,8 @@ The bounds hold with a lookup in every cycle at every slice, no completion
 after the stop latency, metadata writes accepted within 25 cycles of being
 presented (so that a frame's four write-backs leave the queue well within the
 112 cycles of lookup frames before the next turn), and a migration engine that
-keeps taking its beats.
+holds ``mig_rsp_ready`` high whenever a beat is presented. The engine may
+request drains at any rate.
 
 - Drain pass, from ``cfg_drain_req`` to the end of the last drain frame: at most
   256 x 57 x 2 = 29,184 cycles, plus at most 64 cycles for the first frame's
@@ -1122,8 +1124,19 @@ keeps taking its beats.
   in all.
 - An epoch tick in the drain adds the forwarding of the pages it releases,
   which ``sts_drained`` waits for: at most 8 x 40 = 320 candidates, taken by the
-  heap at one per 4 cycles, 1,280 cycles. The bound on a power-down is
-  therefore 30,998 cycles, and we state 31,000.
+  heap at one per 4 cycles, 1,280 cycles.
+- A migration drain holds the heap's inserts. The port accepts no drain from
+  the second cycle after a tick until the tick's candidates are all in the
+  heap, so at most one drain holds them: one accepted at most 2 cycles after
+  the tick. It ends 514 cycles after its acceptance, or up to 16 cycles later
+  while an insert sifts down, 532 cycles after the tick at most.
+- A tick just before the lookup stop, or during it, makes the slices forward
+  after the sequencer has counted them drained. Isolation waits until they
+  read drained again for 8 cycles. The forwarding then overlaps the 60 cycles
+  of step 4 and replaces them, so this case is shorter than a tick just
+  before the end of the pass.
+- The bound on a power-down is therefore 29,718 + 1,280 + 532 = 31,530
+  cycles.
 - Worst lookup latency during a drain, from the acceptance edge to
   ``wlk_rsp_valid``: 13 cycles.
 
