@@ -53,7 +53,7 @@ reason = "core reset, asserted and released 2 to 3 core cycles after the pin cha
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["u_slice_*.rst_n", "u_merge_*.head_entry", "u_merge_*.head_valid", "u_merge_*.spare_entry", "u_merge_*.spare_valid", "u_regs.drained_q", "u_regs.idle_q", "u_regs.slice_event", "u_regs.wlk_idle_q", "u_mbist.done_q", "u_mbist.fail_q", "u_supply_seq.drained_q", "u_supply_seq.idle_q", "u_supply_seq.wlk_idle_q", "u_ring_top.core_rsp_data"]
+to = ["u_slice_*.rst_n", "u_merge_*.head_entry", "u_merge_*.head_valid", "u_merge_*.spare_entry", "u_merge_*.spare_valid", "u_regs.drained_q", "u_regs.idle_q", "u_regs.slice_event", "u_regs.wlk_idle_q", "u_mbist.done_q", "u_mbist.fail_q", "u_supply_seq.drained_q", "u_supply_seq.idle_q", "u_supply_seq.wlk_idle_q", "u_mig.forward_wait", "u_ring_top.core_rsp_data"]
 reason = "the core reset pin forces isolation on and the slice resets low without a clock; a register behind a clamp may take the change at any point, and the synchronized core reset clears it, or the valid bit that qualifies it, 2 to 3 cycles later; the top ring node's response data register has no reset and may load SEQ_STATUS as the pin changes its iso_en and hp_switch_en bits, and the acknowledge then holds it stable until the ring side takes it on the synchronized acknowledge; at the pin's release the sequencer's registers still hold isolation on and the slices in reset, so nothing behind the pin changes then"
 
 [[crossing]]
