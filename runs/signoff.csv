@@ -55,20 +55,20 @@ hpt_top,bench_cpl_per_kcycle,500
 hpt_top,bench_cycles,147096
 hpt_top,bench_power_window_end_ns,118879
 hpt_top,bench_power_window_start_ns,115311
-hpt_top,cell_area_um2,6235.31
+hpt_top,cell_area_um2,6161
 hpt_top,core_area_um2,136267
 hpt_top,die_area_um2,136267
-hpt_top,excepted_endpoints,28729
+hpt_top,excepted_endpoints,28259
 hpt_top,exceptions,36
-hpt_top,hold_slack_ns,0.004108
+hpt_top,hold_slack_ns,0.010887
 hpt_top,max_delays_ns,35.8929
 hpt_top,multicycles,3
 hpt_top,period_ns,0.892857
-hpt_top,power_mw,290.365
-hpt_top,setup_slack_ns,0.029957
-hpt_top,synth_cells,36220
-hpt_top,timed_endpoints,71552
-hpt_top,wire_length_um,323101
+hpt_top,power_mw,290.484
+hpt_top,setup_slack_ns,0.033414
+hpt_top,synth_cells,35922
+hpt_top,timed_endpoints,71591
+hpt_top,wire_length_um,314567
 hpt_top-eco1,bench_cpl_per_kcycle,500
 hpt_top-eco1,bench_cycles,147096
 hpt_top-eco1,bench_drain_lookup_latency_max,9

@@ -1,0 +1,83 @@
+Release 1.1 repairs
+===================
+
+Three defects of release 1.1's top were mended together, so that the top was
+laid out once more (design review, findings B8 to B10). The slice of release
+1.1 (release 1.0's slice with ECO 1) is unchanged. The top is made again from
+its RTL by the base flow, and releases 1.1 and 1.2 take its layout as before.
+No ECO script of earlier releases was dropped, since ECO 1 still patches the
+slice.
+
+Causes and fixes
+----------------
+
+- TDO after ``trst_n`` without TCK. The TDO register of ``top_tap`` reset only
+  on the TCK-domain reset behind its two-flop synchronizer, so with TCK stopped
+  ``tdo`` kept its value (X at power-up in four-state simulation). It now
+  resets asynchronously on ``trst_n`` like the TAP state. It was the only TCK
+  register that drives a port. The four-state power-cycle check now holds TCK
+  still and requires ``tdo`` 0.
+- Heap inserts between migration drains. The heap takes no candidate while a
+  drain runs and one every 4 cycles otherwise, and ``mig_req_ready`` rose one
+  cycle after the end marker was taken, so an engine that asks at once got one
+  candidate a drain. In a power-down the slices' drained status waited for
+  them, so draining lasted as long as the engine kept draining. The migration
+  port now holds ``mig_req_ready`` low from 2 to 18 cycles after an epoch
+  tick, and while a candidate sits in a slice's forward queue, the spine or the
+  insert queue. The power-down bound is derived again with the one drain that
+  can hold the inserts: 31,530 cycles.
+- Isolation after a late epoch tick. The sequencer read the drained status
+  only before the lookup stop, so a tick from 2 cycles before to 7 after the
+  stop made the slices forward while ``iso_en`` rose. In the lookup stop a tick
+  or a slice that is not drained now starts the 8 settle cycles again. The
+  clamps of the handshake, event and status bits are timed in one cycle, and
+  only those of the data bits read with a valid keep two. The power-good lead
+  is 6 cycles, counting to the settled data clamps.
+
+Tests
+-----
+
+Release 1.1's bench (the ECO bench patch) has two runs more in its two drain
+runs, within the twelve runs that the sign-off allows a bench. A run may chain
+tests. Each new test was run on the RTL before the fixes and after them, with
+the simulator, from the sources of commit 27baf1f:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - test, in its run
+     - before the fixes
+     - after them
+   * - ``tap_reset`` (run ``tap_reset,drain,mig_back_to_back``)
+     - fails: ``tdo`` reads x after power-up and 1 after ``trst_n`` in
+       Shift-DR, TCK stopped
+     - passes, ``tdo`` 0 throughout
+   * - ``mig_back_to_back`` (same run)
+     - fails 12 checks: the drains after the tick return 1 candidate each
+     - passes: the first drain after the tick returns 255 (the heap's size)
+       of 311 inserted, then none
+   * - ``drain_engine``, back-to-back drains from 8 cycles after a tick
+       28,025 cycles into the drain (run ``drain_events,drain_engine,late_tick``)
+     - fails: not off 31,530 cycles after the request, ``ch_wlk_enable``
+       still high; the drains after the tick return 0, then 1 each
+     - passes, off after 29,579 cycles
+   * - ``drain_engine``, one drain 8 cycles after a tick 29,222 cycles into
+       the drain (same run)
+     - passes, off after 31,167 cycles (the drain is taken at once and
+       holds the inserts); it guards the new bound only
+     - passes, off after 30,655 cycles; the drain waits 1,096 cycles for the
+       candidates
+   * - ``late_tick``, ticks 2 cycles before to 7 after the lookup stop, two
+       bins of 5 offsets (same run)
+     - fails: 33 pages of 320 forwarded, HEAP_INSERTS plus HEAP_DROPS off the
+       FWD sum
+     - passes, 320 forwarded at ticks 5, 3 and 1 cycles after the stop, sums
+       equal
+   * - four-state power-cycle check, TCK still
+     - fails, ``tdo`` x
+     - passes
+
+Every run of the bench passed on the final RTL, and the existing tests kept
+their checks. The simulator's runs above were made on this machine; the
+sign-off runs its own simulator on the same bench.
