@@ -19,3 +19,7 @@ release_1_1_clean,d001c6a,hpt_top-eco1,signoff,27.3,,10.2,0,0,6162,51034,make si
 power_recovery,b3981b1,hpt_slice-lp,6_final,45.29,0,9.41,0,0,,36332,flow of the gated slice; 47 gates and 258 copies; clock pin latency +12 to +14 ps slow view
 power_recovery,b3981b1,hpt_slice-lp,signoff,53.2,,9.5,0,0,5088.9,36332,whole run --record; SIGNOFF OPEN 28, mutants control 65%; 22.75 mW; IR 0.343%
 power_recovery,b3981b1,hpt_top-lp,signoff,40.5,,10.2,0,0,6162,51034,whole run --record; SIGNOFF OPEN 29, levels open through the slice; 238.1 mW; IR VSS 1.70%; mutants 86.7% / 80%
+top_repairs,5467b7c,hpt_top,6_final,29.75,0,11.14,0,0,,51005,flow of the repaired top; only data clamps two cycles; scan_en and test_mode not timed for setup in the layout
+top_repairs,736e248,hpt_top,signoff,33.4,,10.9,0,0,6161,,whole run --record FAIL crossings levels (slice report absent; power and IR read without it); crossings power levels ir run again on f6b0115 PASS; 290.5 mW
+top_repairs,736e248,hpt_slice,signoff,51.9,,9.1,0,0,4989.4,,whole run --release SIGNOFF PASS 29; layout unchanged
+top_repairs,27baf1f,hpt_slice-eco1,signoff,49.8,,9.1,0,0,5007.9,,whole run --release SIGNOFF PASS 30; record 20 of 20
