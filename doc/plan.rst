@@ -1426,7 +1426,7 @@ outline is frozen with it:
      - 112.320 um
      - 12,519 um2
 
-Three RTL changes followed the freeze, each with its reason:
+Four RTL changes followed the freeze, each with its reason:
 
 - ``top_supply_seq`` and ``hpt_top``: the core reset pin forces the switch
   enable, the channel enables, the isolation enable and the slice resets
@@ -1436,15 +1436,22 @@ Three RTL changes followed the freeze, each with its reason:
   netlist (the UPF check of the hand-off).
 - ``top_supply_seq``: the channel enables joined the forced outputs after a
   gate-level run showed them high for 3 cycles with the switch already open.
+- ``top_tap``, ``top_mig``, ``top_supply_seq`` and ``hpt_top``: the TDO
+  register resets on ``trst_n``, no migration drain starts while candidates
+  wait for the heap, and isolation waits for the slices to read drained again
+  after an epoch tick in the lookup stop (review findings B8 to B10, from
+  failing cases of the bench).
 
 The outline is unchanged. Both levels are signed off on the build of commit
 f1d74a9, with no listed miss, as the run records Closure of both levels on one
 commit and Release 1.0 give.
 
 Release 1.1 adds ECO 1 (section ECO 1: drain turn) as patches in ``eco/`` and a
-stage on the routed slice. The sources in ``rtl/`` stay those of release 1.0,
-and the outline, pins and power grid are unchanged. Both ECO levels are signed
-off on the ECO build (run records ECO 1 and Release 1.1).
+stage on the routed slice. The sources of the slice in ``rtl/`` stay those of
+release 1.0, and the outline, pins and power grid are unchanged. The top's
+sources in ``rtl/`` carry the repairs of findings B8 to B10, and its layout
+was made again from them for releases 1.1 and 1.2 (run record Release 1.1
+repairs).
 
 Release 1.2 adds the register-bank clock gates (section Release 1.2) as
 ``lp/rtl.patch`` over ECO 1's patches, and lays the slice out anew on the same

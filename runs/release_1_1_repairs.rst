@@ -81,3 +81,76 @@ the simulator, from the sources of commit 27baf1f:
 Every run of the bench passed on the final RTL, and the existing tests kept
 their checks. The simulator's runs above were made on this machine; the
 sign-off runs its own simulator on the same bench.
+
+Layout
+------
+
+The top was made again from synthesis by the base flow, with 8 threads, on
+the sources of commit 5467b7c; no later commit changes the RTL, constraints or
+flow. With every clamp enable path timed in one cycle, the layout's worst path
+(-54 ps) ran from ``test_mode`` through the isolation gate to the channel
+ports. Every timed mode holds ``test_mode`` and ``scan_en`` by case analysis,
+so the layout no longer times setup from them, and the flow then closed:
+
+::
+
+    pass flow_hpt_top_router_violations 0
+    pass flow_hpt_top_overflow 0
+    pass flow_hpt_top_setup_slack_ps 29.75
+    pass flow_hpt_top_hold_slack_ps 11.14
+
+The worst functional paths now end at the slices' ``mwr_ready`` inputs
+(+29.8 ps in the layout's timer). The sign-off's timer finds +33.4 ps in the
+functional mode at SS, where the worst path runs from a heap register file to
+the pair write data. The layout picture ``doc/layout_top.png`` is drawn from
+this layout. The bump feed points drawn again from it (``make bumps``) equal
+the committed ones.
+
+Sign-off
+--------
+
+The levels were signed off in one build, with these commands (each started
+once the level below it had its report, except the first top run)::
+
+    signoff run signoff/hpt_slice.toml --release -j 4 --out build/signoff/hpt_slice            # 736e248
+    signoff run signoff/hpt_top.toml --record -j 6 --out build/signoff/hpt_top                 # 736e248
+    signoff run signoff/hpt_top.toml --record --only power,levels,crossings -j 4 \
+      --out build/signoff/hpt_top.rerun                                                        # f6b0115
+    signoff run signoff/hpt_top.toml --record --only ir -j 4 --out build/signoff/hpt_top.ir    # f6b0115
+    signoff run signoff/hpt_slice_eco1.toml --release -j 3 --out build/signoff/hpt_slice-eco1  # 27baf1f
+    signoff run signoff/hpt_top_eco1.toml --record -j 10 --out build/signoff/hpt_top-eco1      # f6b0115
+    signoff run signoff/hpt_slice_lp.toml --release -j 3 --out build/signoff/hpt_slice-lp      # f6b0115
+
+The top's whole run started beside the slice's, before the slice had a
+report. Its ``levels`` check therefore failed, and its ``power`` and ``ir``
+checks ran without the slice's power: 56.0 mW and a VDD_HP drop of 0%. Its
+``crossings`` check found the migration port's forward wait register unlisted
+behind the clamps, which the core reset's ``other`` waiver now names. Those
+four checks were run again once the slice's report existed, and passed::
+
+    FAIL  crossings    16 of 18 items passed            (first run)
+    FAIL  levels       0 of 1 items passed              (first run: no slice report yet)
+    PASS  crossings    18 of 18 items passed            (run again)
+    PASS  power        5 of 5 items passed              power_mw=290.48
+    PASS  levels       1 of 1 items passed
+    PASS  ir           drop/VDD 1.4133 %, drop/VDD_HP 1.4204 %, drop/VSS 1.7131 % (at most 1.8)
+
+Every other check of the top passed in the first run (27 passed), among them
+slack (+33.4 ps setup, +10.9 ps hold at SS), gatesim 20 of 20, mutants 86.7%
+and 75% (26 of 30, 15 of 20), coverage, drc in 281 sampled windows and lvs.
+So ``hpt_top`` has passed every check on this layout, but in three runs, not
+in one. The slices::
+
+    SIGNOFF PASS hpt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hpt_slice-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``hpt_slice-eco1`` began on 27baf1f. The bench patch changed to f6b0115
+while it ran, in a test that the slice's bench does not run; its record
+check compared all 20 figures and passed.
+
+IR budget over both levels of the base build (``scripts/ir_budget.py`` on the
+slice's report and the top's IR run)::
+
+    pass VDD: (top VDD 1.413%) x 1.25 = 1.767% (at most 3%)
+    pass VDD_HP: (slice VDD 0.202% + top VDD_HP 1.420%) x 1.25 = 2.028% (at most 3%)
+    pass VSS: (slice VSS 0.210% + top VSS 1.713%) x 1.25 = 2.404% (at most 3%)
