@@ -154,3 +154,22 @@ slice's report and the top's IR run)::
     pass VDD: (top VDD 1.413%) x 1.25 = 1.767% (at most 3%)
     pass VDD_HP: (slice VDD 0.202% + top VDD_HP 1.420%) x 1.25 = 2.028% (at most 3%)
     pass VSS: (slice VSS 0.210% + top VSS 1.713%) x 1.25 = 2.404% (at most 3%)
+
+Own checks of release 1.1's build, on the final netlists (``make eco-top-layout
+eco-flow-check eco-routed eco-netlist-sims eco-clamps eco-scan eco-flat``):
+the top's files are the base flow's, the router and layout targets pass (0
+misses at each level; SLVT 2.3% in the slice, 5.6% in the top), MBIST through
+the TAP, the four-state reset and power cycle (TCK still), the clamp trace,
+scan shift through every chain, and flat timing at both corners::
+
+    pass flat_timing_setup slow worst 4.17 ps, total 0 ps, 0 endpoints
+    pass flat_timing_hold slow worst 25.91 ps, total 0 ps, 0 endpoints
+    pass flat_timing_setup fast worst 217.01 ps, total 0 ps, 0 endpoints
+    pass flat_timing_hold fast worst 9.3 ps, total 0 ps, 0 endpoints
+
+The slow corner's worst flat path runs from the ``core_rst_n`` pin through
+the forced slice reset into a slice's write-back queue, 4.2 ps inside its
+one-period bound (31.6 ps before the repairs, on the old top layout).
+
+CI (``.ci/run``) passed on a clean clone of f6b0115 with an empty HOME in
+2,310 s, with the sign-off runs above sharing the machine.
