@@ -173,3 +173,36 @@ one-period bound (31.6 ps before the repairs, on the old top layout).
 
 CI (``.ci/run``) passed on a clean clone of f6b0115 with an empty HOME in
 2,310 s, with the sign-off runs above sharing the machine.
+
+Release 1.1's top
+-----------------
+
+The whole run of ``hpt_top-eco1`` started once ``hpt_slice-eco1`` had its
+report::
+
+    SIGNOFF FAIL hpt_top-eco1 (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, faults, record
+    fail final/test=tap_reset,drain,mig_back_to_back,tck_still: fails from seed1, ones:
+      BENCH FAIL ring response 0x6544276b64e0 with no request travelling (cycle 15)
+
+The bench's trst_n pulse for a run with TCK still delayed ``start()`` by 21 ns,
+so the ring monitor saw the netlist's unreset ring output from a random start
+as a response. The pulse now comes from an initial block of its own (commit
+6f2c53c). ``gatesim`` alone on the mended bench, in a build folder that links
+the same layouts::
+
+    signoff run signoff/hpt_top_eco1.toml -D build=/var/cache/fortore-hpt/b3 --only gatesim -j 3 ...
+    PASS  gatesim      24 of 24 items passed, 1285 s
+
+Its other figures: setup +30.2 ps and hold +10.9 ps (SS and FF, the worst
+setup from ``ch_mwr_ready[5]`` into slice 5), power 291.57 mW, IR drop VDD
+1.4133%, VDD_HP 1.4269%, VSS 1.7134% (at most 1.8), mutants 86.7% and 80% (26
+of 30, 16 of 20), drc in 281 sampled windows, lvs, crossings and frozen (the
+top's netlist is the base flow's). Its bench figure for the power-down is
+30,444 cycles, from the drain run; the one-drain case of ``drain_engine``
+reached off after 30,655. The whole run wrote 20 figures to
+``runs/signoff.csv`` (``--record``). IR budget over both levels of release
+1.1::
+
+    pass VDD: (top VDD 1.413%) x 1.25 = 1.767% (at most 3%)
+    pass VDD_HP: (slice VDD 0.202% + top VDD_HP 1.427%) x 1.25 = 2.036% (at most 3%)
+    pass VSS: (slice VSS 0.226% + top VSS 1.713%) x 1.25 = 2.424% (at most 3%)

@@ -72,23 +72,23 @@ hpt_top,wire_length_um,314567
 hpt_top-eco1,bench_cpl_per_kcycle,500
 hpt_top-eco1,bench_cycles,147096
 hpt_top-eco1,bench_drain_lookup_latency_max,9
-hpt_top-eco1,bench_drain_power_down_cycles,30449
+hpt_top-eco1,bench_drain_power_down_cycles,30444
 hpt_top-eco1,bench_power_window_end_ns,118879
 hpt_top-eco1,bench_power_window_start_ns,115311
-hpt_top-eco1,cell_area_um2,6162.02
+hpt_top-eco1,cell_area_um2,6161
 hpt_top-eco1,core_area_um2,136267
 hpt_top-eco1,die_area_um2,136267
-hpt_top-eco1,excepted_endpoints,28729
+hpt_top-eco1,excepted_endpoints,28259
 hpt_top-eco1,exceptions,36
-hpt_top-eco1,hold_slack_ns,0.010175
+hpt_top-eco1,hold_slack_ns,0.010887
 hpt_top-eco1,max_delays_ns,35.8929
 hpt_top-eco1,multicycles,3
 hpt_top-eco1,period_ns,0.892857
-hpt_top-eco1,power_mw,291.567
-hpt_top-eco1,setup_slack_ns,0.027315
-hpt_top-eco1,synth_cells,36122
-hpt_top-eco1,timed_endpoints,71546
-hpt_top-eco1,wire_length_um,323101
+hpt_top-eco1,power_mw,291.566
+hpt_top-eco1,setup_slack_ns,0.030224
+hpt_top-eco1,synth_cells,35860
+hpt_top-eco1,timed_endpoints,71591
+hpt_top-eco1,wire_length_um,314567
 hpt_top-lp,bench_cpl_per_kcycle,500
 hpt_top-lp,bench_cycles,147096
 hpt_top-lp,bench_drain_lookup_latency_max,9
