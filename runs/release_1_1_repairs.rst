@@ -206,3 +206,16 @@ reached off after 30,655. The whole run wrote 20 figures to
     pass VDD: (top VDD 1.413%) x 1.25 = 1.767% (at most 3%)
     pass VDD_HP: (slice VDD 0.202% + top VDD_HP 1.427%) x 1.25 = 2.036% (at most 3%)
     pass VSS: (slice VSS 0.226% + top VSS 1.713%) x 1.25 = 2.424% (at most 3%)
+
+Release 1.2
+-----------
+
+Release 1.2's build applies the same patches and takes the repaired top's
+layout. Its slice, unchanged, was signed off again::
+
+    SIGNOFF FAIL hpt_slice-lp (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+    fail control: 65 % (at least 70), 13 of 20 caught (4 others proved equivalent) [open: ...]
+
+The one failure is the listed control-mutant row of ``signoff/pending``; the
+record check compared all 20 figures and passed. ``hpt_top-lp`` and release
+1.2's own checks were not run on the repaired top's layout.

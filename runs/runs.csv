@@ -23,3 +23,5 @@ top_repairs,5467b7c,hpt_top,6_final,29.75,0,11.14,0,0,,51005,flow of the repaire
 top_repairs,736e248,hpt_top,signoff,33.4,,10.9,0,0,6161,,whole run --record FAIL crossings levels (slice report absent; power and IR read without it); crossings power levels ir run again on f6b0115 PASS; 290.5 mW
 top_repairs,736e248,hpt_slice,signoff,51.9,,9.1,0,0,4989.4,,whole run --release SIGNOFF PASS 29; layout unchanged
 top_repairs,27baf1f,hpt_slice-eco1,signoff,49.8,,9.1,0,0,5007.9,,whole run --release SIGNOFF PASS 30; record 20 of 20
+top_repairs,f6b0115,hpt_top-eco1,signoff,30.2,,10.9,0,0,6161,,whole run --record; SIGNOFF FAIL 29 passed gatesim (bench start); gatesim alone on 6f2c53c 24 of 24; 291.6 mW; mutants 86.7% / 80%
+top_repairs,f6b0115,hpt_slice-lp,signoff,53.2,,9.5,0,0,5088.9,,whole run --release SIGNOFF FAIL 29 passed mutants control 65% (listed); record 20 of 20
