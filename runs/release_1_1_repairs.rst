@@ -219,3 +219,13 @@ layout. Its slice, unchanged, was signed off again::
 The one failure is the listed control-mutant row of ``signoff/pending``; the
 record check compared all 20 figures and passed. ``hpt_top-lp`` and release
 1.2's own checks were not run on the repaired top's layout.
+
+On the mended bench, with the figures just recorded, the whole release run of
+release 1.1's top (commit e80c931, bench of 6f2c53c, 04:33 to 05:25 UTC)::
+
+    signoff run signoff/hpt_top_eco1.toml --release -j 12 --out build/signoff/hpt_top-eco1.release
+    SIGNOFF PASS hpt_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.1 is therefore signed off at both of its levels with ``--release``.
+Not done: a ``make -k signoff`` from a clean clone, the hand-offs, and
+release 1.2's top.
