@@ -235,7 +235,7 @@ Crossings:
        through a two-flop synchronizer without asynchronous clear. It needs the
        clock running.
    * - ``trst_n``
-     - TAP state, instruction register, MBIST run bit
+     - TAP state, instruction register, MBIST run bit, TDO register
      - asynchronous reset, acts without ``tck``. Release it with ``tck``
        stopped.
    * - ``hp_power_good``

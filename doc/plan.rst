@@ -457,8 +457,8 @@ The three clocks are asynchronous to each other and none is divided. The ring
 and TCK cross into the core domain by handshakes, ``hp_power_good`` by a
 two-flop synchronizer, and each reset by a reset synchronizer. ASAP7 scan flops
 have no asynchronous reset, so every flop has a synchronous one. The TAP
-controller state, the instruction register and the MBIST run bit are the
-exception: they are not scanned, use flops with an asynchronous reset on
+controller state, the instruction register, the MBIST run bit and the TDO
+register are the exception: they are not scanned, use flops with an asynchronous reset on
 ``trst_n``, and so reset without TCK as the standard requires. The MBIST run request is gated by
 Test-Logic-Reset before it is synchronized into the core domain. Every clock
 gate is enabled while its domain's reset is asserted, so the synchronous reset
