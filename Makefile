@@ -106,11 +106,22 @@ $(foreach level,hpt_slice hpt_top,$(eval $(call level_views,$(level))))
 
 # GDS
 # The routed DEF with the kit's cell layouts, and at the top the slice's own GDS, merged by the layout viewer's
-# library
-$(B)/hpt_slice/6_final.gds: $(B)/hpt_slice/6_final.odb flow/merge_gds.py
+# library. Like every stage, a merge is redone when the content of its inputs changes, not their dates: the
+# merged file carries the time of its writing, so a merge redone for a date alone gives a GDS that no
+# sign-off run has read.
+GDS_INPUTS = $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.def flow/merge_gds.py flow/platform.tcl flow/$(1)/settings.tcl
+
+$(B)/hpt_slice/stamps/6_final_gds: $(call GDS_INPUTS,hpt_slice) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(B)/hpt_slice/6_final.gds: $(B)/hpt_slice/stamps/6_final_gds
 	python3 flow/merge_gds.py hpt_slice --build $(B) > $(B)/hpt_slice/logs/6_final_gds.log 2>&1
 
-$(B)/hpt_top/6_final.gds: $(B)/hpt_top/6_final.odb $(B)/hpt_slice/6_final.gds flow/merge_gds.py
+$(B)/hpt_top/stamps/6_final_gds: $(call GDS_INPUTS,hpt_top) $(B)/hpt_slice/6_final.gds $(B)/hpt_slice/views/hpt_slice.lef \
+    FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(B)/hpt_top/6_final.gds: $(B)/hpt_top/stamps/6_final_gds
 	python3 flow/merge_gds.py hpt_top --build $(B) > $(B)/hpt_top/logs/6_final_gds.log 2>&1
 
 # TARGETS BY LEVEL AND STAGE

@@ -39,8 +39,11 @@ ECO_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(wildcard $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(ECO_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(ECO_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
 
-$(ECO_SLICE)/eco_patch.tcl: $(ECO_SLICE)/1_synth.v $(B)/hpt_slice/6_final.v $(B)/hpt_slice/1_synth.v scripts/eco_patch.py \
-    scripts/netlist.py
+$(ECO_SLICE)/stamps/eco_patch: $(ECO_SLICE)/1_synth.v $(B)/hpt_slice/6_final.v $(B)/hpt_slice/1_synth.v \
+    scripts/eco_patch.py scripts/netlist.py FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_SLICE)/eco_patch.tcl: $(ECO_SLICE)/stamps/eco_patch
 	@mkdir -p $(ECO_SLICE)/reports
 	python3 scripts/eco_patch.py --old $(B)/hpt_slice/6_final.v --old-synth $(B)/hpt_slice/1_synth.v \
 	  --new $(ECO_SLICE)/1_synth.v \
@@ -74,7 +77,11 @@ $(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/stamps/6_final
 
 $(ECO_SLICE)/6_final.def $(ECO_SLICE)/6_final.v $(ECO_SLICE)/6_final.spef: $(ECO_SLICE)/6_final.odb ;
 
-$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb flow/merge_gds.py
+$(ECO_SLICE)/stamps/6_final_gds: $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/6_final.def flow/merge_gds.py flow/platform.tcl \
+    flow/hpt_slice/settings.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/stamps/6_final_gds
 	python3 flow/merge_gds.py hpt_slice --build $(E) > $(ECO_SLICE)/logs/6_final_gds.log 2>&1
 
 # SLICE VIEWS
@@ -107,8 +114,11 @@ $(ECO_TOP)/1_synth.v: $(ECO_TOP)/stamps/1_synth
 	$(call synthesize_at,$(ECO_TOP),hpt_top,constraints/hpt_top/flow.sdc,$(ECO_TOP_RTL),hpt_slice,\
 	  $(ECO_SLICE)/views/hpt_slice_slow.lib)
 
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.odb $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/views/hpt_slice.lef \
-    flow/merge_gds.py
+$(ECO_TOP)/stamps/6_final_gds: $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.odb $(ECO_SLICE)/6_final.gds \
+    $(ECO_SLICE)/views/hpt_slice.lef flow/merge_gds.py flow/platform.tcl flow/hpt_top/settings.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/stamps/6_final_gds
 	@mkdir -p $(ECO_TOP)/logs
 	python3 flow/merge_gds.py hpt_top --build $(E) > $(ECO_TOP)/logs/6_final_gds.log 2>&1
 

@@ -54,7 +54,11 @@ $(foreach pair,$(LP_STAGE_PAIRS),$(eval $(call lp_stage,$(word 1,$(subst :, ,$(p
 
 $(LP_SLICE)/6_final.def $(LP_SLICE)/6_final.v $(LP_SLICE)/6_final.spef: $(LP_SLICE)/6_final.odb ;
 
-$(LP_SLICE)/6_final.gds: $(LP_SLICE)/6_final.odb flow/merge_gds.py
+$(LP_SLICE)/stamps/6_final_gds: $(LP_SLICE)/6_final.odb $(LP_SLICE)/6_final.def flow/merge_gds.py flow/platform.tcl \
+    flow/hpt_slice/settings.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LP_SLICE)/6_final.gds: $(LP_SLICE)/stamps/6_final_gds
 	python3 flow/merge_gds.py hpt_slice --build $(L) > $(LP_SLICE)/logs/6_final_gds.log 2>&1
 
 lp-route: $(LP_SLICE)/5_2_detail_route.odb
@@ -89,8 +93,11 @@ $(LP_TOP)/1_synth.v: $(LP_TOP)/stamps/1_synth
 	$(call synthesize_at,$(LP_TOP),hpt_top,constraints/hpt_top/flow.sdc,$(LP_TOP_RTL),hpt_slice,\
 	  $(LP_SLICE)/views/hpt_slice_slow.lib)
 
-$(LP_TOP)/6_final.gds: $(LP_TOP)/6_final.def $(LP_TOP)/6_final.odb $(LP_SLICE)/6_final.gds $(LP_SLICE)/views/hpt_slice.lef \
-    flow/merge_gds.py
+$(LP_TOP)/stamps/6_final_gds: $(LP_TOP)/6_final.def $(LP_TOP)/6_final.odb $(LP_SLICE)/6_final.gds \
+    $(LP_SLICE)/views/hpt_slice.lef flow/merge_gds.py flow/platform.tcl flow/hpt_top/settings.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LP_TOP)/6_final.gds: $(LP_TOP)/stamps/6_final_gds
 	@mkdir -p $(LP_TOP)/logs
 	python3 flow/merge_gds.py hpt_top --build $(L) > $(LP_TOP)/logs/6_final_gds.log 2>&1
 
