@@ -221,11 +221,111 @@ record check compared all 20 figures and passed. ``hpt_top-lp`` and release
 1.2's own checks were not run on the repaired top's layout.
 
 On the mended bench, with the figures just recorded, the whole release run of
-release 1.1's top (commit e80c931, bench of 6f2c53c, 04:33 to 05:25 UTC)::
+release 1.1's top (commit e80c931, bench of 6f2c53c, 04:33 to 05:25 UTC)
+printed ``SIGNOFF PASS hpt_top-eco1: 31 passed``.
 
-    signoff run signoff/hpt_top_eco1.toml --release -j 12 --out build/signoff/hpt_top-eco1.release
+Every level in one build
+------------------------
+
+Five levels were then signed off again in the same build, each in one whole
+run with ``--release`` started once the level below it had its report, and
+the hand-offs of releases 1.0 and 1.1 were written from those runs and the
+slice's run above. Sources:
+commit 588f4fb (the layouts are still those of 5467b7c's sources; later
+commits change the bench, documents and build rules only).
+
+A GDS merged again. This checkout was new, so every committed file was newer
+than the build. The GDS merges and ECO 1's patch script were rules on dates,
+and the first hand-off make merged release 1.1's slice GDS again from the same
+DEF. The merged file carries the time of its writing: against a merge of the
+same DEF three hours earlier, 1,356 bytes differed, all in the time stamps of
+its records, and no sign-off run had read the new file. That make was
+stopped before it wrote the top's GDS. Commit 588f4fb makes those rules
+follow their inputs' content through stamps, like every other stage. The
+stamps of the base and release 1.2 merges were written for their existing
+files, which are newer than every input and whose hashes equal those that
+their sign-off runs list; release 1.1's top GDS was merged again from the new
+slice GDS, and both levels of release 1.1 were signed off again.
+
+Commands, in this order, with the start of each::
+
+    signoff run signoff/hpt_top.toml --release -j 14 --out build/signoff/hpt_top               # 07:00
+    signoff run signoff/hpt_slice_eco1.toml --release -j 5 --out build/signoff/hpt_slice-eco1  # 07:09
+    signoff run signoff/hpt_slice_lp.toml --release -j 5 --out build/signoff/hpt_slice-lp      # 07:50
+    make handoff THREADS=8                                                                     # 07:50
+    signoff run signoff/hpt_top_eco1.toml --release -j 10 --out build/signoff/hpt_top-eco1     # 08:00
+    make -k lp-top-layout lp-flow-check lp-routed lp-netlist-sims lp-clamps lp-scan lp-flat THREADS=8
+    signoff run signoff/hpt_top_lp.toml --release -j 12 --out build/signoff/hpt_top-lp         # 08:57
+    make eco-handoff eco-ir-budget THREADS=8                                                   # 08:57
+    make -k check check-routed flow-check own-checks exceptions check-flat netlist-sims \
+      eco-checks survivor-proofs check-slice-gaps THREADS=8                                    # 09:03
+    make -k lp-ir-budget lp-handoff THREADS=8                                                 # 10:47
+
+``hpt_slice`` keeps its run on 736e248 (above): its report lists 48 inputs,
+every one unchanged. Each report's listed inputs were compared with the files
+in the build after these runs, and every hash was equal.
+
+Sign-off lines::
+
+    SIGNOFF PASS hpt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hpt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS hpt_slice-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hpt_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL hpt_slice-lp (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL hpt_top-lp (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
 
-Release 1.1 is therefore signed off at both of its levels with ``--release``.
-Not done: a ``make -k signoff`` from a clean clone, the hand-offs, and
-release 1.2's top.
+``hpt_top-lp`` failed ``record`` because its recorded figures were those of
+the top before its repairs (wire length 323,101 um against 314,567, excepted
+endpoints 28,729 against 28,259), and ``levels`` because the slice's report
+says FAIL. Its whole run with ``--record`` (09:50 to 10:46) renewed its rows
+in ``runs/signoff.csv`` and failed only ``levels``::
+
+    signoff run signoff/hpt_top_lp.toml --record -j 14 --out build/signoff/hpt_top-lp
+    SIGNOFF FAIL hpt_top-lp (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Its figures, equal in both runs: setup +43.4 ps and hold +10.9 ps, 238.06 mW
+(260 allowed; 291.57 mW for release 1.1), IR drop VDD 1.413%, VDD_HP 1.103%,
+VSS 1.699%, gatesim 24 of 24, mutants 86.7% and 85%, drc and lvs clean.
+
+``hpt_top`` is now signed off in one whole run (40 minutes, record 20 of 20
+equal): setup +33.4 ps and hold +10.9 ps at SS and FF, 290.48 mW, IR drop
+VDD 1.413%, VDD_HP 1.420%, VSS 1.713%, mutants 86.7% and 75%, gatesim 20 of
+20, drc in its sampled windows. ``hpt_slice-eco1`` and ``hpt_top-eco1`` gave
+the figures of their earlier runs (record 20 of 20 and 22 of 22 equal): the
+slice +49.8 / +9.1 ps and 29.44 mW, the top +30.2 / +10.9 ps, 291.57 mW,
+mutants 86.7% and 80%, and a power-down of 30,449 cycles in the drain run
+(30,655 with one drain after a late tick). ``hpt_slice-lp`` fails only the
+listed control-mutant row (13 of 20, 65%), record 20 of 20 equal.
+
+Hand-offs. ``make handoff`` (release 1.0) and ``make eco-handoff`` (release
+1.1) wrote their folders from these runs; each manifest names commit 588f4fb
+with a clean tree, finds each level's report PASS for the GDS and DEF handed
+off, and its UPF, views and SDC read-back checks pass (each SDC within 1 ps of
+the sign-off's slack). ``make lp-handoff`` wrote release 1.2's
+views and SDCs and their checks passed, and its manifest refused the hand-off,
+as it must, since neither level's report says PASS.
+
+Own checks on the final netlists, all passed: layout targets before and after
+routing (0 misses at each level of each release), the flow's router, overflow
+and slack checks, four-state reset and power cycle (TCK still), the clamp
+trace, scan shift through every chain, MBIST through the TAP, exception
+coverage, the survivor proofs (each proof and counterexample as expected) and
+the slice tests of the observable survivors. Flat timing, worst slack:
+
+=========== ================ ================ ================
+build       setup slow, ps   hold fast, ps    setup fast, ps
+=========== ================ ================ ================
+release 1.0 +10.9            +9.3             +218.3
+release 1.1 +4.2             +9.3             +217.0
+release 1.2 +2.4             +9.4             +217.9
+=========== ================ ================ ================
+
+IR budgets over both levels (at most 3%)::
+
+    release 1.0: VDD 1.767%, VDD_HP 2.028%, VSS 2.404%
+    release 1.1: VDD 1.767%, VDD_HP 2.036%, VSS 2.424%
+    release 1.2: VDD 1.767%, VDD_HP 1.701%, VSS 2.553%
+
+Not done: a ``make -k signoff`` from a clean clone of the repaired design. The
+runs above took the existing build's layouts and ran one level or check at a
+time.

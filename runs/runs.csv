@@ -26,3 +26,8 @@ top_repairs,27baf1f,hpt_slice-eco1,signoff,49.8,,9.1,0,0,5007.9,,whole run --rel
 top_repairs,f6b0115,hpt_top-eco1,signoff,30.2,,10.9,0,0,6161,,whole run --record; SIGNOFF FAIL 29 passed gatesim (bench start); gatesim alone on 6f2c53c 24 of 24; 291.6 mW; mutants 86.7% / 80%
 top_repairs,f6b0115,hpt_slice-lp,signoff,53.2,,9.5,0,0,5088.9,,whole run --release SIGNOFF FAIL 29 passed mutants control 65% (listed); record 20 of 20
 top_repairs,e80c931,hpt_top-eco1,signoff,30.2,,10.9,0,0,6161,,whole run --release on the bench of 6f2c53c; SIGNOFF PASS 31; record equal
+every_level,588f4fb,hpt_top,signoff,33.4,,10.9,0,0,6161,,whole run --release SIGNOFF PASS 30; record 20 of 20; 290.48 mW
+every_level,588f4fb,hpt_slice-eco1,signoff,49.8,,9.1,0,0,5007.9,,whole run --release SIGNOFF PASS 30 on a GDS merged again (time stamps only); record 20 of 20
+every_level,588f4fb,hpt_top-eco1,signoff,30.2,,10.9,0,0,6161,,whole run --release SIGNOFF PASS 31 on a GDS merged again; record 22 of 22; 291.57 mW
+every_level,588f4fb,hpt_slice-lp,signoff,53.2,,9.5,0,0,5088.9,,whole run --release SIGNOFF FAIL 29 passed mutants control 65% (listed); record 20 of 20
+every_level,588f4fb,hpt_top-lp,signoff,43.4,,10.9,0,0,6161,,whole run --release SIGNOFF FAIL 29 passed levels (slice FAIL) and record (figures of the top before its repairs); 238.06 mW

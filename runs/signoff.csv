@@ -95,17 +95,17 @@ hpt_top-lp,bench_drain_lookup_latency_max,9
 hpt_top-lp,bench_drain_power_down_cycles,30449
 hpt_top-lp,bench_power_window_end_ns,118879
 hpt_top-lp,bench_power_window_start_ns,115311
-hpt_top-lp,cell_area_um2,6162.02
+hpt_top-lp,cell_area_um2,6161
 hpt_top-lp,core_area_um2,136267
 hpt_top-lp,die_area_um2,136267
-hpt_top-lp,excepted_endpoints,28729
+hpt_top-lp,excepted_endpoints,28259
 hpt_top-lp,exceptions,36
-hpt_top-lp,hold_slack_ns,0.010175
+hpt_top-lp,hold_slack_ns,0.010887
 hpt_top-lp,max_delays_ns,35.8929
 hpt_top-lp,multicycles,3
 hpt_top-lp,period_ns,0.892857
-hpt_top-lp,power_mw,238.065
-hpt_top-lp,setup_slack_ns,0.040498
-hpt_top-lp,synth_cells,36083
-hpt_top-lp,timed_endpoints,71546
-hpt_top-lp,wire_length_um,323101
+hpt_top-lp,power_mw,238.062
+hpt_top-lp,setup_slack_ns,0.043434
+hpt_top-lp,synth_cells,36143
+hpt_top-lp,timed_endpoints,71591
+hpt_top-lp,wire_length_um,314567
