@@ -1450,8 +1450,9 @@ Release 1.1 adds ECO 1 (section ECO 1: drain turn) as patches in ``eco/`` and a
 stage on the routed slice. The sources of the slice in ``rtl/`` stay those of
 release 1.0, and the outline, pins and power grid are unchanged. The top's
 sources in ``rtl/`` carry the repairs of findings B8 to B10, and its layout
-was made again from them for releases 1.1 and 1.2 (run record Release 1.1
-repairs).
+was made again from them for releases 1.1 and 1.2. On that layout the levels
+of releases 1.0 and 1.1 are signed off and handed off again, and release
+1.2's top fails only on its slice's level (run record Release 1.1 repairs).
 
 Release 1.2 adds the register-bank clock gates (section Release 1.2) as
 ``lp/rtl.patch`` over ECO 1's patches, and lays the slice out anew on the same

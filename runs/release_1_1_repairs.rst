@@ -326,6 +326,9 @@ IR budgets over both levels (at most 3%)::
     release 1.1: VDD 1.767%, VDD_HP 2.036%, VSS 2.424%
     release 1.2: VDD 1.767%, VDD_HP 1.701%, VSS 2.553%
 
+CI (``.ci/run``) passed on a clean clone of d699348, with the stamped GDS
+rules, with an empty HOME in 2,494 s.
+
 Not done: a ``make -k signoff`` from a clean clone of the repaired design. The
 runs above took the existing build's layouts and ran one level or check at a
 time.
